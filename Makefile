@@ -9,6 +9,10 @@ SIGNOFF    ?= signoff
 CONFIG     := signoff/fcf.toml
 FLOW_CORES ?= 8
 
+# Sign-off and the hand-off views read the ECO's database.
+VIEWS_RESULTS = $(ECO_RESULTS)
+VIEWS_AFTER   = eco
+
 include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
@@ -66,20 +70,20 @@ test: ci
 # ------------------------------------------------------------------------------
 
 SIGNOFF_CORES ?= 8
-FINAL_ODB     := $(FLOW_RESULTS)/6_final.odb
+FINAL_ODB      = $(ECO_RESULTS)/6_final.odb
 
 # The project's own checks of what the sign-off command does not measure
-own-checks: final views
+own-checks: eco views
 	@status=0; \
 	$(PYTHON) scripts/run_scan_shift.py --db $(FINAL_ODB) || status=1; \
-	$(PYTHON) scripts/run_xcheck.py --netlist $(FLOW_RESULTS)/6_final.v --out build/xcheck_netlist || status=1; \
+	$(PYTHON) scripts/run_xcheck.py --netlist $(ECO_RESULTS)/6_final.v --out build/xcheck_netlist || status=1; \
 	$(PYTHON) scripts/run_clock_insertion.py --db $(FINAL_ODB) || status=1; \
 	openroad -python -exit scripts/check_targets.py --final $(FINAL_ODB) --placed $(PLACED_ODB) || status=1; \
 	openroad -python -exit scripts/check_floorplan.py --db $(PLACED_ODB) || status=1; \
 	openroad -python -exit scripts/check_macro_reset.py --db $(FINAL_ODB) || status=1; \
 	exit $$status
 
-signoff: final views
+signoff: eco views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

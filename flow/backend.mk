@@ -47,6 +47,11 @@ BACKEND_FINAL_INPUTS = $(BACKEND_COMMON_INPUTS) \
 ECO_VARIANT   ?= eco
 ECO_SLOW_SPEF ?=
 ECO_FAST_SPEF ?=
+
+# Nets that the routed base leaves with router markers (a met4 short in the
+# transform and met1 spacing in the coefficient store, run r11) are routed
+# again from new guides.
+ECO_REROUTE_NETS ?= u_engine/u_transform/_17982_,u_engine/u_transform/g_round[7].scaled[4],u_coef_store/_0091_,u_coef_store/_0676_
 ECO_RESULTS    = $(FLOW_WORK)/results/sky130hd/fcf/$(ECO_VARIANT)
 ECO_LOGS       = $(FLOW_WORK)/logs/sky130hd/fcf/$(ECO_VARIANT)
 BACKEND_ECO_INPUTS = $(BACKEND_COMMON_INPUTS) \
@@ -57,6 +62,7 @@ BACKEND_ECO_RUN = mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
 	$(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) \
 		FCF_ECO_SOURCE=$(FLOW_RESULTS) \
 		FCF_ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) FCF_ECO_FAST_SPEF=$(ECO_FAST_SPEF) \
+		FCF_ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" \
 		RUN_SCRIPT=$(FLOW_ROOT)/flow/fcf_eco.tcl RUN_LOG_NAME_STEM=6_eco run && \
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
 	$(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

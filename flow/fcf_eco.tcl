@@ -50,6 +50,69 @@ source $::env(FCF_FLOW)/fcf_route_pre.tcl
 remove_fillers
 global_route -start_incremental
 
+# ------------------------------------------------------------------------------
+# Long clock leaves
+# ------------------------------------------------------------------------------
+
+# A leaf of the tree whose sinks spread over more than 450 um takes a second
+# clkbuf_16 at the centre of its far sinks. The wire resistance of such a leaf
+# gave 189 ps of slew at tt in run r11, where the limit is 150 ps.
+set split_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set split_spread [expr {450 * [$block getDbUnitsPerMicron]}]
+set split_far    [expr {200 * [$block getDbUnitsPerMicron]}]
+set split_count  0
+foreach net [$block getNets] {
+    if {![string match "clknet_*" [$net getName]]} continue
+    set driver NULL
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    if {$driver eq "NULL" || [llength $sinks] < 2} continue
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set xs [list $driver_x]
+    set ys [list $driver_y]
+    set far {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $split_far} {
+            lappend far [list $iterm $x $y]
+        }
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$spread < $split_spread || [llength $far] < 2} continue
+
+    set sum_x 0
+    set sum_y 0
+    foreach item $far {
+        lassign $item iterm x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set name "eco_clock_split_$split_count"
+    set leaf [odb::dbNet_create $block $name]
+    $leaf setSigType CLOCK
+    set buffer [odb::dbInst_create $block $split_master $name]
+    $buffer setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+    $buffer setPlacementStatus PLACED
+    foreach item $far {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    puts "fcf eco: [$net getName] spread [expr {$spread / [$block getDbUnitsPerMicron]}] um, [llength $far] far sinks moved to $name"
+    incr split_count
+}
+puts "fcf eco: $split_count clock leaves split"
+
 repair_design_helper
 repair_timing_helper
 
@@ -92,6 +155,16 @@ foreach inst [$block getInsts] {
         dict set changed_nets [$net getName] $net
     }
 }
+# Nets with router markers in the routed database are routed again too.
+if {[env_var_exists_and_non_empty FCF_ECO_REROUTE_NETS]} {
+    foreach name [split $::env(FCF_ECO_REROUTE_NETS) ","] {
+        set net [$block findNet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+        if {$net ne "NULL"} {
+            dict set changed_nets $name $net
+        }
+    }
+}
+
 dict for {name net} $changed_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -115,8 +188,10 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 }
 detailed_route {*}$route_args
 
-# Rerouted long nets can break the antenna rules again.
-set antenna_rounds 3
+# Antenna rounds are off by default. In run r12 the first round inserted 767
+# diodes, and the router was still at 639 markers after nine more iterations
+# of three minutes each, against 178 without it.
+set antenna_rounds 0
 if {[env_var_exists_and_non_empty FCF_ECO_ANTENNA_ROUNDS]} {
     set antenna_rounds $::env(FCF_ECO_ANTENNA_ROUNDS)
 }

@@ -8,11 +8,12 @@ design  = "design.json"
 patience = 4
 
 [vars]
-results = "build/flow/results/sky130hd/fcf/base"
+base    = "build/flow/results/sky130hd/fcf/base"
+results = "build/flow/results/sky130hd/fcf/eco"
 final   = "6_final"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 odb   = "$results/$final.odb"
 gds   = "$results/$final.gds"
 
