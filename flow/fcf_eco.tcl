@@ -96,7 +96,7 @@ foreach net [$block getNets] {
         set sum_y [expr {$sum_y + $y}]
     }
     set name "eco_clock_split_$split_count"
-    set leaf [odb::dbNet_create $block $name]
+    set leaf [odb::dbNet_create $block "eco_clock_leaf_$split_count"]
     $leaf setSigType CLOCK
     set buffer [odb::dbInst_create $block $split_master $name]
     $buffer setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
