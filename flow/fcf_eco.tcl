@@ -54,12 +54,16 @@ global_route -start_incremental
 # Long clock leaves
 # ------------------------------------------------------------------------------
 
-# A leaf of the tree whose sinks spread over more than 450 um takes a second
-# clkbuf_16 at the centre of its far sinks. The wire resistance of such a leaf
-# gave 189 ps of slew at tt in run r11, where the limit is 150 ps.
+# A leaf of the tree whose sinks spread over more than 450 um has its far
+# sinks grouped by location, and each group gets a clkbuf_16 at its centre.
+# The wire resistance of such a leaf gave 189 ps of slew at tt in run r11,
+# where the limit is 150 ps. One buffer for all far sinks of that leaf left
+# one register 410 um away at 247 ps (run r12).
+set dbu          [$block getDbUnitsPerMicron]
 set split_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set split_spread [expr {450 * [$block getDbUnitsPerMicron]}]
-set split_far    [expr {200 * [$block getDbUnitsPerMicron]}]
+set split_spread [expr {450 * $dbu}]
+set split_far    [expr {200 * $dbu}]
+set split_group  [expr {150 * $dbu}]
 set split_count  0
 foreach net [$block getNets] {
     if {![string match "clknet_*" [$net getName]]} continue
@@ -88,30 +92,45 @@ foreach net [$block getNets] {
     set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {$spread < $split_spread || [llength $far] < 2} continue
 
-    set sum_x 0
-    set sum_y 0
-    foreach item $far {
-        lassign $item iterm x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+    while {[llength $far] > 0} {
+        lassign [lindex $far 0] seed seed_x seed_y
+        set group {}
+        set rest {}
+        foreach item $far {
+            lassign $item iterm x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $split_group} {
+                lappend group $item
+            } else {
+                lappend rest $item
+            }
+        }
+        set far $rest
+
+        set sum_x 0
+        set sum_y 0
+        foreach item $group {
+            lassign $item iterm x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set name "eco_clock_split_$split_count"
+        set leaf [odb::dbNet_create $block "eco_clock_leaf_$split_count"]
+        $leaf setSigType CLOCK
+        set buffer [odb::dbInst_create $block $split_master $name]
+        $buffer setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+        $buffer setPlacementStatus PLACED
+        foreach item $group {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf
+        puts "fcf eco: [$net getName] spread [expr {$spread / $dbu}] um, [llength $group] far sinks moved to $name"
+        incr split_count
     }
-    set name "eco_clock_split_$split_count"
-    set leaf [odb::dbNet_create $block "eco_clock_leaf_$split_count"]
-    $leaf setSigType CLOCK
-    set buffer [odb::dbInst_create $block $split_master $name]
-    $buffer setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
-    $buffer setPlacementStatus PLACED
-    foreach item $far {
-        set iterm [lindex $item 0]
-        $iterm disconnect
-        $iterm connect $leaf
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $leaf
-    puts "fcf eco: [$net getName] spread [expr {$spread / [$block getDbUnitsPerMicron]}] um, [llength $far] far sinks moved to $name"
-    incr split_count
 }
-puts "fcf eco: $split_count clock leaves split"
+puts "fcf eco: $split_count clock buffers added"
 
 repair_design_helper
 repair_timing_helper
