@@ -454,10 +454,10 @@ port, 0.73 ns for the root buffer and spine, 0.83 ns for the tap delay,
 against the cap of 3.5 ns. The insertion delay per corner is measured by the
 project's own script over every sink, macro pins included.
 
-After routing, the ECO stage gives any leaf net whose sinks spread over more
-than 450 um a second clkbuf_16 at the centre of its far sinks. One leaf of
-run r11 reached 189 ps of slew at tt on seven registers, against the limit of
-150 ps.
+After routing, the ECO stage groups the far sinks (over 200 um from the
+driver) of any leaf net that spreads over more than 450 um, and gives each
+group within 150 um a clkbuf_16 at its centre. One leaf of run r11 reached
+189 ps of slew at tt on seven registers, against the limit of 150 ps.
 
 9.3 SRAM timing at the corners
 ------------------------------

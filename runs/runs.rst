@@ -23,11 +23,12 @@ r09  placement, freeze core  -         -         -       98,642    -       43,92
 r10  detailed route, capped  -0.434    -1.261    +0.012  0         2,553   43,928  -
 r11  sign-off                -0.829    -1.671    +0.051  0         185     43,907  0.386
 r12  ECO and sign-off        -0.039    -0.039    +0.046  0         174     43,907  0.387
+r13  ECO and sign-off        -0.024    -0.024    +0.032  0         174     43,907  0.387
 ===  ======================  ========  ========  ======  ========  ======  ======  ==========
 
 Cells are synthesized standard cells. Area is the synthesized cell area, for
 r03 the placed cell area with scan flip-flops, taps and placement buffers,
-and for r07, r11 and r12 sign-off's cell area. DRC counts the router's violations. r08's
+and for r07 and r11 to r13 sign-off's cell area. DRC counts the router's violations. r08's
 and r10's timing is after global route, because their detailed routes were
-stopped. r09 gives the congestion estimate, not a global route. r07's,
-r11's and r12's figures are the sign-off tool's; the others are the flow's.
+stopped. r09 gives the congestion estimate, not a global route. r07's
+and r11 to r13's figures are the sign-off tool's; the others are the flow's.

@@ -1,16 +1,16 @@
 name,figure,value
 fcf,bench_block_cycles,1475
 fcf,bench_latency_cycles,547
-fcf,cell_area_um2,386780
+fcf,cell_area_um2,386805
 fcf,core_area_um2,3.48968e+06
 fcf,die_area_um2,3.53106e+06
 fcf,excepted_endpoints,4752
 fcf,exceptions,10
-fcf,hold_slack_ns,0.046444
+fcf,hold_slack_ns,0.032045
 fcf,max_delays_ns,10
 fcf,period_ns,11.764
-fcf,power_mw,141.452
-fcf,setup_slack_ns,-0.038579
+fcf,power_mw,141.448
+fcf,setup_slack_ns,-0.024103
 fcf,synth_cells,43907
 fcf,timed_endpoints,22706
-fcf,wire_length_um,2.38493e+06
+fcf,wire_length_um,2.38427e+06

@@ -24,8 +24,8 @@ built in a core of 2,131 x 1,637 um (die 2,142 x 1,648 um, aspect 1.30).
 
 ## Targets and results
 
-Figures come from the frozen RTL and the flow of commit fbd836f (the routed
-base of run r11 and the ECO of run r12) unless the table says otherwise. Bench figures come from
+Figures come from the frozen RTL and the flow of commit 54eb0df (the routed
+base of run r11 and the ECO of run r13) unless the table says otherwise. Bench figures come from
 `signoff run ... --only bench,coverage,mutants`. Paths through the SRAMs rest
 on the typical view scaled to each corner and are estimates.
 
@@ -34,19 +34,19 @@ on the typical view scaled to each corner and are estimates.
 | Cycles per block, four channels | 1,536 | 1,475 | bench (test=workload) |
 | Last input to channel 0 output | 640 cycles | 547 | bench (test=latency) |
 | Standard cells | about 36,000 | 43,907 | r11 |
-| Coverage, lines and branches | 90% | 99.5%, 99.1% | r12 |
-| Setup at ss, routed (sign-off) | 0 ns | -0.039 ns, 1 of 10,220 endpoints | r12, open |
-| Hold at ff, routed (sign-off) | 0 ns | +0.046 ns | r12 |
-| Insertion delay of clk at ss | 3.5 ns | 3.193 ns (mean 2.669; tt 1.815, ff 1.236) | r12 |
-| Detailed route | clean | 174 markers, all at the output macros' met4 pins | r12, open |
-| Antennas | none | 177 nets | r12, open |
+| Coverage, lines and branches | 90% | 99.5%, 99.1% | r13 |
+| Setup at ss, routed (sign-off) | 0 ns | -0.024 ns, 1 of 10,220 endpoints | r13, open |
+| Hold at ff, routed (sign-off) | 0 ns | +0.032 ns | r13 |
+| Insertion delay of clk at ss | 3.5 ns | 3.226 ns (mean 2.669; tt 1.824, ff 1.238) | r13 |
+| Detailed route | clean | 174 markers, all at the output macros' met4 pins | r13, open |
+| Antennas | none | 176 nets | r13, open |
 | Congestion over the datapath region | no overflow | none | r11 |
 | Utilization of the base | about 43% (46% with band power) | 26.3%; 43.4% in the freeze outline, which did not route | r11, r09, open |
 | Outline aspect | about 1.3:1 | 1.30 (core 2,131 x 1,637 um) | r11 |
 | Pins by side | west, east, south | 34, 36, 104, none north | r11 |
-| Static IR drop per rail | 3% | 0.057% (estimate) | r12 |
-| Power at the workload | none | 141 mW (estimate) | r12 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, antenna, drc, slack, clocks, electrical open | r12 |
+| Static IR drop per rail | 3% | 0.057% (estimate) | r13 |
+| Power at the workload | none | 141 mW (estimate) | r13 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, antenna, drc, slack, electrical open | r13 |
 
 ## Status
 
@@ -59,20 +59,23 @@ netlists, coverage now part of CI, mutants 27 of 30 and 18 of 20, the five
 survivors shown to change no port), constraints by mode, the flow from
 synthesis to GDS with its ECO stage, the scan chains (shift simulation
 passes), the clock tree within the insertion cap at every corner, the
-congestion target, and the sign-off checks that pass on the r12 layout: lock,
+congestion target, and the sign-off checks that pass on the r13 layout: lock,
 design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
 crossings, placement, macros, grid, parasitics, corners, constrained,
-exceptions, sdc, power, ir, goals and lvs.
+exceptions, sdc, power, ir, goals, lvs and clocks.
 
 Open, each listed with its figure in signoff/pending: 174 router markers and
 the kit's m4.1 and m4.2 rules, all at the met4 pins of the two turned output
-macros; 177 antenna nets, which the ECO does not repair because its diodes
+macros; 176 antenna nets, which the ECO does not repair because its diodes
 stalled the router (run r12); slew and capacitance misses on long nets and
-SRAM outputs; setup at ss on 1 endpoint (-0.039 ns, an SRAM output over its
-load limit); clock-pin slew at tt on 7 pins; utilization, because the outline that gives 46% did not fit
+SRAM outputs; setup at ss on 1 endpoint (-0.024 ns, an SRAM output over its
+load limit); utilization, because the outline that gives 46% did not fit
 the global route (run r09); POINTS_PER_CYCLE values 2 and 3 (not built); and
 the locked planned size, which is twice the requirements' estimate of 36,000
-cells. The band-power revision is not started.
+cells. Note that make's ECO reads the flow's own extraction of the routed base,
+while runs r12 and r13 named sign-off's parasitics of r11 (ECO_SLOW_SPEF and
+ECO_FAST_SPEF), so a rebuild can differ from r13 by the gap between the two
+extractions. The band-power revision is not started.
 
 ## Tools
 
