@@ -88,6 +88,16 @@ export IO_PLACER_V       = met2
 export PLACE_DENSITY          = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(FCF_FLOW)/fcf_scan_stitch.tcl
+
+# After the stock repair, long nets get a buffer every 400 um
+# (fcf_resize_post.tcl). Every repair_design keeps 20% of the slew and
+# capacitance limits back: in run r13 sign-off's extraction found SRAM data
+# outputs at 34 fF against the macro's 27.6 fF, and diode-laden nets up to
+# 0.3 ns over the 1.5 ns slew limit, where the flow's estimate saw them within.
+export POST_RESIZE_TCL        = $(FCF_FLOW)/fcf_resize_post.tcl
+export FCF_MAX_WIRE_LENGTH    = 400
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 export PRE_DETAIL_PLACE_TCL   = $(FCF_FLOW)/fcf_padding.tcl
 
 # improve_placement stops with "bad optional access" after its own legalizer

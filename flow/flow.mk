@@ -32,6 +32,7 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_ROOT)/flow/config.mk \
 FLOW_PLACE_INPUTS = $(FLOW_ROOT)/flow/config.mk \
 	$(FLOW_ROOT)/flow/fcf_scan_stitch.tcl \
 	$(FLOW_ROOT)/flow/fcf_padding.tcl \
+	$(FLOW_ROOT)/flow/fcf_resize_post.tcl \
 	$(FLOW_ROOT)/flow/fcf_write_boxes.tcl \
 	$(FLOW_ROOT)/flow/fcf_image.py
 
