@@ -141,6 +141,31 @@ proc fcf_remove_dangling {net} {
 
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# The floorplan buffered every port that the netlist used, but scan_in and
+# scan_out are joined to the chains only here, so a chain's first or last
+# flop would meet the port directly (nine such ports in run r13). Each gets a
+# buf_2 of its own beside the port, which legalization then moves into a row.
+set port_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+proc fcf_port_buffer {block master bterm inner_net} {
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $master "scan_port_buffer_$name"]
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set outer_net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $outer_net
+        [$buffer findITerm X] connect $inner_net
+    } else {
+        [$buffer findITerm A] connect $inner_net
+        [$buffer findITerm X] connect $outer_net
+    }
+}
+
 foreach {chain members} $chains {
     # A chain must not end on a synchronizer's first stage, whose output would
     # then reach a port. Such a flop trades places with the one before it.
@@ -150,11 +175,13 @@ foreach {chain members} $chains {
     }
 
     set scan_in_term [$block findBTerm "scan_in\[$chain\]"]
-    set previous [$scan_in_term getNet]
-    if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-        $scan_in_term connect $previous
+    set port_net [$scan_in_term getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in_term connect $port_net
     }
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    fcf_port_buffer $block $port_buffer_master $scan_in_term $previous
 
     foreach member $members {
         set inst [lindex $member 0]
@@ -179,7 +206,12 @@ foreach {chain members} $chains {
         $scan_out_term disconnect
         fcf_remove_dangling $tied
     }
-    $scan_out_term connect $previous
+    set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    }
+    $scan_out_term connect $port_net
+    fcf_port_buffer $block $port_buffer_master $scan_out_term $previous
 
     set last [lindex $members end 0]
     puts [format "fcf scan: chain %d on %-4s %5d flops, ends on %s" $chain \
