@@ -39,6 +39,47 @@ foreach {role master column row orient} $::macro_slots {
     lappend placed $inst
 }
 
+# ------------------------------------------------------------------------------
+# Turned macros on the met3 tracks
+# ------------------------------------------------------------------------------
+
+# A turned macro's met4 pins are horizontal stubs, 0.38 um tall, on its west
+# and east edges, and they are reached by a via from a met3 track. In run r13
+# the stubs' centres lay 0.05 and 0.09 um off the met3 tracks, the via's
+# 0.33 um landing did not fit inside the stub, and the router's other access
+# points gave 174 markers and the deck's m4.1 and m4.2 misses at these pins.
+# Each turned macro moves down by that offset, which puts every stub centre
+# on a track.
+set met3       [[ord::get_db_tech] findLayer met3]
+set met3_grid  [$::fcf_block findTrackGrid $met3]
+set met3_start [lindex [$met3_grid getGridPatternY 0] 0]
+set met3_step  [lindex [$met3_grid getGridPatternY 0] 2]
+foreach inst $placed {
+    if {[$inst getOrient] ni {R90 R270 MXR90 MYR90}} continue
+    set box [$inst getBBox]
+    set offsets {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMin] - [$box xMin] > 2 * $::fcf_dbu && [$box xMax] - [$pin xMax] > 2 * $::fcf_dbu} continue
+        set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        lappend offsets [expr {(($centre - $met3_start) % $met3_step + $met3_step) % $met3_step}]
+    }
+    set offsets [lsort -integer -unique $offsets]
+    if {[llength $offsets] != 1} {
+        utl::error FLW 903 "[$inst getName]: edge pins lie at [llength $offsets] offsets from the met3 tracks ($offsets)"
+    }
+    set shift [lindex $offsets 0]
+    if {$shift > $met3_step / 2} {
+        set shift [expr {$shift - $met3_step}]
+    }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y - $shift}]
+    $inst setPlacementStatus FIRM
+    puts "fcf macros: [$inst getName] moved by [expr {-$shift / double($::fcf_dbu)}] um onto the met3 tracks"
+}
+
 if {[llength $placed] != [llength $sram_insts]} {
     utl::error FLW 902 "[llength $sram_insts] macros in the design, [llength $placed] placed"
 }
