@@ -56,6 +56,7 @@ ECO_RESULTS    = $(FLOW_WORK)/results/sky130hd/fcf/$(ECO_VARIANT)
 ECO_LOGS       = $(FLOW_WORK)/logs/sky130hd/fcf/$(ECO_VARIANT)
 BACKEND_ECO_INPUTS = $(BACKEND_COMMON_INPUTS) \
 	$(FLOW_ROOT)/flow/fcf_eco.tcl \
+	$(FLOW_ROOT)/flow/fcf_pin_access.py \
 	$(FLOW_ROOT)/flow/fcf_route_final.tcl
 
 BACKEND_ECO_RUN = mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \

@@ -220,6 +220,82 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
+# ------------------------------------------------------------------------------
+# Access to the turned macros' edge pins
+# ------------------------------------------------------------------------------
+
+# The router's access to the met4 edge pins of the turned output macros
+# breaks its own rules (fcf_pin_access.py says how). The routed nets of those
+# pins are written out, their access is rewritten, and the wires are read
+# back. The router's checker then runs over 5 um either side of each turned
+# macro's edges, and its count is reported.
+proc fcf_turned_edges {block} {
+    set edges {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        if {[$inst getOrient] ni {R90 R270 MXR90 MYR90}} continue
+        lappend edges $inst
+    }
+    return $edges
+}
+
+set turned [fcf_turned_edges $block]
+if {[llength $turned] > 0} {
+    set pins_file $::env(RESULTS_DIR)/eco_edge_pins.txt
+    set pins [open $pins_file w]
+    foreach inst $turned {
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set pin [$iterm getBBox]
+            if {[$pin xMin] - [$box xMin] < 2 * $dbu} {
+                puts $pins "[$net getName] W [$box xMin] [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]"
+            } elseif {[$box xMax] - [$pin xMax] < 2 * $dbu} {
+                puts $pins "[$net getName] E [$box xMax] [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]"
+            }
+        }
+    }
+    close $pins
+
+    set routed_def $::env(RESULTS_DIR)/eco_routed.def
+    set access_def $::env(RESULTS_DIR)/eco_pin_access.def
+    write_def $routed_def
+    puts [exec python3 $::env(FCF_FLOW)/fcf_pin_access.py $routed_def $pins_file $access_def]
+    set names [open $access_def.nets]
+    foreach name [split [string trim [read $names]] "\n"] {
+        if {$name eq ""} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 911 "pin access: net $name not found"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    close $names
+    read_def -floorplan_initialize $access_def
+    file delete $routed_def
+
+    set markers 0
+    set index 0
+    foreach inst $turned {
+        set box [$inst getBBox]
+        foreach x [list [$box xMin] [$box xMax]] {
+            set report $::env(REPORTS_DIR)/6_eco_pin_access_$index.rpt
+            drt::check_drc -box [list [expr {$x - 5 * $dbu}] [$box yMin] [expr {$x + 5 * $dbu}] [$box yMax]] \
+                -output_file $report -marker_name fcf_pin_access_$index
+            set category [$block findMarkerCategory fcf_pin_access_$index]
+            if {$category ne "NULL"} {
+                incr markers [$category getMarkerCount]
+            }
+            incr index
+        }
+    }
+    puts "fcf eco: $markers router markers at the turned macros' edges after the pin access rewrite"
+}
+
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
