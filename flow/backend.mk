@@ -48,10 +48,9 @@ ECO_VARIANT   ?= eco
 ECO_SLOW_SPEF ?=
 ECO_FAST_SPEF ?=
 
-# Nets that the routed base leaves with router markers (a met4 short in the
-# transform and met1 spacing in the coefficient store, run r11) are routed
-# again from new guides.
-ECO_REROUTE_NETS ?= u_engine/u_transform/_17982_,u_engine/u_transform/g_round[7].scaled[4],u_coef_store/_0091_,u_coef_store/_0676_
+# The ECO routes again every net with a marker in detailed routing's last
+# report. More nets can be named here, separated by commas.
+ECO_REROUTE_NETS ?=
 ECO_RESULTS    = $(FLOW_WORK)/results/sky130hd/fcf/$(ECO_VARIANT)
 ECO_LOGS       = $(FLOW_WORK)/logs/sky130hd/fcf/$(ECO_VARIANT)
 BACKEND_ECO_INPUTS = $(BACKEND_COMMON_INPUTS) \

@@ -174,7 +174,23 @@ foreach inst [$block getInsts] {
         dict set changed_nets [$net getName] $net
     }
 }
-# Nets with router markers in the routed database are routed again too.
+# Nets with markers in detailed routing's last report are routed again too,
+# and so are any that FCF_ECO_REROUTE_NETS names.
+set route_report [string map {/results/ /reports/} $source_dir]/5_route_drc.rpt
+if {![file exists $route_report]} {
+    utl::error FLW 912 "ECO: detailed routing's report $route_report is missing"
+}
+set report [open $route_report]
+set marker_nets 0
+foreach {all name} [regexp -all -inline {net:(\S+)} [read $report]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $changed_nets $name]} {
+        dict set changed_nets $name $net
+        incr marker_nets
+    }
+}
+close $report
+puts "fcf eco: $marker_nets nets with router markers to route again"
 if {[env_var_exists_and_non_empty FCF_ECO_REROUTE_NETS]} {
     foreach name [split $::env(FCF_ECO_REROUTE_NETS) ","] {
         set net [$block findNet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
