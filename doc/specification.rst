@@ -394,6 +394,13 @@ the inner channels with port 0 (u_in_ram0 in R0, u_in_ram1 in MX), and the
 coefficient macros are in R0. The floorplan script lists each macro pin's side from the LEF after
 orientation.
 
+A turned macro's met4 pins are horizontal stubs, 0.38 um tall, on its west
+and east edges, across the met4 direction, so they are reached from met3
+tracks. The floorplan moves each turned macro down by the offset of its stub
+centres from the met3 tracks (0.05 um for u_out_ram0, 0.09 um for
+u_out_ram1), so that every stub centre lies on a track. Section 9.4 gives the
+rest of the access to these pins.
+
 8.3 Channels and pins
 ---------------------
 
@@ -468,6 +475,32 @@ every SRAM delay and check by the ratio of a standard cell's delay at the
 corner to its typical delay, measured on the kit's Liberty for a range of
 cells, and apply 10% OCV on top. Figures that rest on this scaled model are
 estimates.
+
+9.4 Repair, antennas and pin access
+-----------------------------------
+
+The macros block met1 to met4 over most of the core, so nets between them
+run long: in run r13, 1,412 nets spanned more than 400 um and carried 7,125
+of the 8,148 diodes that antenna repair put in, up to 55 on one net, and
+those diodes were most of the slew misses. After the stock repair at
+placement, a second repair buffers every net at 400 um of wire. Every repair
+keeps 20% of the slew and capacitance limits back, because sign-off's
+extraction saw SRAM outputs and diode-laden nets over their limits where the
+flow's estimate had them within. Antennas are repaired after global route
+with a 30% ratio margin, five rounds.
+
+The router's access points at the turned output macros' met4 stubs break
+its rules: an upright met4 wire on the west edge line overlaps a stub by
+only 0.15 um, and on the east side met4 tails inside the macro or vias next
+to its met3 ring bar (0.62 um inside the edge) come within spacing of the
+macro's obstructions. No stub leaves room for a plain via: a via3's met3
+landing must stay 0.3 um from the ring bar, and its met4 landing must
+overlap the stub by the met4 width. After detailed routing, the ECO stage
+writes the routed nets of those pins, rewrites each access (a met4 jog into
+the west stubs; on the east stubs a rotated via3 0.15 um inside the edge,
+whose met3 clears the ring bar by 0.31 um and whose met4 overlaps the stub by
+0.315 um, with met3 from the old access point and met3 fill against notches),
+reads the wires back and runs the router's checker along those edges.
 
 10 Band-power revision
 ======================
