@@ -58,12 +58,21 @@ BACKEND_ECO_INPUTS = $(BACKEND_COMMON_INPUTS) \
 	$(FLOW_ROOT)/flow/fcf_pin_access.py \
 	$(FLOW_ROOT)/flow/fcf_route_final.tcl
 
-BACKEND_ECO_RUN = mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
-	$(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) \
-		FCF_ECO_SOURCE=$(FLOW_RESULTS) \
-		FCF_ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) FCF_ECO_FAST_SPEF=$(ECO_FAST_SPEF) \
-		FCF_ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" \
-		RUN_SCRIPT=$(FLOW_ROOT)/flow/fcf_eco.tcl RUN_LOG_NAME_STEM=6_eco run && \
+# When the router finds a pin without access point (DRT-1231), the ECO lists
+# that pin's net in eco_access_nets.txt and stops; it is then run again, up to
+# four times in all, as long as each attempt lists a new net.
+ECO_ACCESS_NETS = $(ECO_RESULTS)/eco_access_nets.txt
+BACKEND_ECO_RUN = mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && rm -f $(ECO_ACCESS_NETS) && \
+	for attempt in 1 2 3 4; do \
+		listed=$$(cat $(ECO_ACCESS_NETS) 2>/dev/null | wc -l); \
+		$(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) \
+			FCF_ECO_SOURCE=$(FLOW_RESULTS) \
+			FCF_ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) FCF_ECO_FAST_SPEF=$(ECO_FAST_SPEF) \
+			FCF_ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" \
+			RUN_SCRIPT=$(FLOW_ROOT)/flow/fcf_eco.tcl RUN_LOG_NAME_STEM=6_eco run && break; \
+		if [ $$attempt = 4 ] || [ $$(cat $(ECO_ACCESS_NETS) 2>/dev/null | wc -l) -le $$listed ]; then exit 1; fi; \
+		echo "ECO attempt $$attempt stopped on a pin without access point, running again"; \
+	done && \
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
 	$(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 

@@ -191,6 +191,19 @@ foreach {all name} [regexp -all -inline {net:(\S+)} [read $report]] {
 }
 close $report
 puts "fcf eco: $marker_nets nets with router markers to route again"
+# Nets whose pins lost their access point in an earlier attempt (below).
+set access_list $::env(RESULTS_DIR)/eco_access_nets.txt
+if {[file exists $access_list]} {
+    set file [open $access_list]
+    foreach name [split [string trim [read $file]] "\n"] {
+        set net [$block findNet $name]
+        if {$name ne "" && $net ne "NULL"} {
+            dict set changed_nets $name $net
+            puts "fcf eco: $name routed again, its pin lost its access point in an earlier attempt"
+        }
+    }
+    close $file
+}
 if {[env_var_exists_and_non_empty FCF_ECO_REROUTE_NETS]} {
     foreach name [split $::env(FCF_ECO_REROUTE_NETS) ","] {
         set net [$block findNet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
@@ -221,20 +234,39 @@ set route_args [list \
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_args
 
-# Antenna rounds are off by default. In run r12 the first round inserted 767
-# diodes, and the router was still at 639 markers after nine more iterations
-# of three minutes each, against 178 without it.
-set antenna_rounds 0
-if {[env_var_exists_and_non_empty FCF_ECO_ANTENNA_ROUNDS]} {
-    set antenna_rounds $::env(FCF_ECO_ANTENNA_ROUNDS)
+# On a routed block the router can stop with DRT-1231, a pin without access
+# point, on a net that the ECO did not touch (run r15: a scan enable pin
+# beside a moved cell). A second detailed_route in the same session starts
+# from the first one's partial state (7,097 markers at its first iteration in
+# r15, against 4,087 in r13), so the ECO instead adds the pin's net to
+# eco_access_nets.txt and stops, and make runs it again: the next run
+# destroys that net's wires with the others before routing. The pin's name is
+# read from this stage's log.
+proc fcf_detailed_route {block route_args} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+        return
+    }
+    if {![string match "*DRT-1231*" $message]} {
+        error $message
+    }
+    set pin ""
+    foreach log [glob -nocomplain $::env(LOG_DIR)/6_eco*.log] {
+        set file [open $log]
+        foreach {all name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]] {
+            set pin $name
+        }
+        close $file
+    }
+    set iterm [expr {$pin eq "" ? "NULL" : [$block findITerm $pin]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "$message: no pin with a net named in the log ($pin)"
+    }
+    set file [open $::env(RESULTS_DIR)/eco_access_nets.txt a]
+    puts $file [[$iterm getNet] getName]
+    close $file
+    utl::error FLW 913 "DRT-1231 at $pin: its net [[$iterm getNet] getName] is listed for the next ECO run"
 }
-for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
 # ------------------------------------------------------------------------------
 # Access to the turned macros' edge pins
@@ -243,8 +275,8 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 # The router's access to the met4 edge pins of the turned output macros
 # breaks its own rules (fcf_pin_access.py says how). The routed nets of those
 # pins are written out, their access is rewritten, and the wires are read
-# back. The router's checker then runs over 5 um either side of each turned
-# macro's edges, and its count is reported.
+# back. fcf_edge_check.tcl then counts the router's markers along those
+# edges from the written database.
 proc fcf_turned_edges {block} {
     set edges {}
     foreach inst [$block getInsts] {
@@ -255,62 +287,66 @@ proc fcf_turned_edges {block} {
     return $edges
 }
 
-set turned [fcf_turned_edges $block]
-if {[llength $turned] > 0} {
-    set pins_file $::env(RESULTS_DIR)/eco_edge_pins.txt
-    set pins [open $pins_file w]
-    foreach inst $turned {
-        set box [$inst getBBox]
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL"} continue
-            set pin [$iterm getBBox]
-            if {[$pin xMin] - [$box xMin] < 2 * $dbu} {
-                puts $pins "[$net getName] W [$box xMin] [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]"
-            } elseif {[$box xMax] - [$pin xMax] < 2 * $dbu} {
-                puts $pins "[$net getName] E [$box xMax] [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]"
+proc fcf_rewrite_pin_access {block dbu} {
+    set turned [fcf_turned_edges $block]
+    if {[llength $turned] > 0} {
+        set pins_file $::env(RESULTS_DIR)/eco_edge_pins.txt
+        set pins [open $pins_file w]
+        foreach inst $turned {
+            set box [$inst getBBox]
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                set pin [$iterm getBBox]
+                if {[$pin xMin] - [$box xMin] < 2 * $dbu} {
+                    puts $pins "[$net getName] W [$box xMin] [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]"
+                } elseif {[$box xMax] - [$pin xMax] < 2 * $dbu} {
+                    puts $pins "[$net getName] E [$box xMax] [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]"
+                }
             }
         }
-    }
-    close $pins
+        close $pins
 
-    set routed_def $::env(RESULTS_DIR)/eco_routed.def
-    set access_def $::env(RESULTS_DIR)/eco_pin_access.def
-    write_def $routed_def
-    puts [exec python3 $::env(FCF_FLOW)/fcf_pin_access.py $routed_def $pins_file $access_def]
-    set names [open $access_def.nets]
-    foreach name [split [string trim [read $names]] "\n"] {
-        if {$name eq ""} continue
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            utl::error FLW 911 "pin access: net $name not found"
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    close $names
-    read_def -floorplan_initialize $access_def
-    file delete $routed_def
-
-    set markers 0
-    set index 0
-    foreach inst $turned {
-        set box [$inst getBBox]
-        foreach x [list [$box xMin] [$box xMax]] {
-            set report $::env(REPORTS_DIR)/6_eco_pin_access_$index.rpt
-            drt::check_drc -box [list [expr {$x - 5 * $dbu}] [$box yMin] [expr {$x + 5 * $dbu}] [$box yMax]] \
-                -output_file $report -marker_name fcf_pin_access_$index
-            set category [$block findMarkerCategory fcf_pin_access_$index]
-            if {$category ne "NULL"} {
-                incr markers [$category getMarkerCount]
+        set routed_def $::env(RESULTS_DIR)/eco_routed.def
+        set access_def $::env(RESULTS_DIR)/eco_pin_access.def
+        write_def $routed_def
+        puts [exec python3 $::env(FCF_FLOW)/fcf_pin_access.py $routed_def $pins_file $access_def]
+        set names [open $access_def.nets]
+        foreach name [split [string trim [read $names]] "\n"] {
+            if {$name eq ""} continue
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                utl::error FLW 911 "pin access: net $name not found"
             }
-            incr index
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
         }
+        close $names
+        read_def -floorplan_initialize $access_def
+        file delete $routed_def
+
     }
-    puts "fcf eco: $markers router markers at the turned macros' edges after the pin access rewrite"
 }
+
+fcf_detailed_route $block $route_args
+fcf_rewrite_pin_access $block $dbu
+
+# Antenna rounds are off by default. In run r12 the first round inserted 767
+# diodes, and the router was still at 639 markers after nine more iterations
+# of three minutes each, against 178 without it. Each round is followed by
+# the pin access rewrite, because the router reroutes the nets it touches.
+set antenna_rounds 0
+if {[env_var_exists_and_non_empty FCF_ECO_ANTENNA_ROUNDS]} {
+    set antenna_rounds $::env(FCF_ECO_ANTENNA_ROUNDS)
+}
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+    repair_antennas
+    fcf_detailed_route $block $route_args
+    fcf_rewrite_pin_access $block $dbu
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 check_placement
@@ -322,3 +358,8 @@ global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+if {[llength [fcf_turned_edges $block]] > 0} {
+    puts [exec env FCF_EDGE_DB=$::env(RESULTS_DIR)/6_1_fill.odb FCF_EDGE_REPORTS=$::env(REPORTS_DIR) \
+        openroad -no_init -no_splash -exit $::env(FCF_FLOW)/fcf_edge_check.tcl 2>@1]
+}
