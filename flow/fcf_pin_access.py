@@ -153,6 +153,14 @@ def rewrite_pin(segments, side, edge, y0, y1, counts):
     middle = edge + direction * STUB_MIDDLE
     xq = edge + direction * VIA_INSIDE
 
+    # A pin rewritten by an earlier pass is left as it is: rewriting it again
+    # cut four nets open in run r16.
+    if any(s['via'] == 'M3M4_PR_R' and s['pts'][0][0] == xq and s['pts'][0][1] == cy for s in segments) or \
+       any(is_wire(s, 'met4') and s['pts'][0][1] == s['pts'][1][1] == cy and middle in (s['pts'][0][0], s['pts'][1][0])
+           for s in segments):
+        counts['already rewritten'] += 1
+        return False
+
     vias3 = [s for s in segments if s['via'] and s['via'].startswith('M3M4') and in_zone(s['pts'][0])]
     if side == 'E' and vias3:
         olds = [(s['pts'][0][0], s['pts'][0][1]) for s in vias3]
