@@ -65,6 +65,7 @@ set split_spread [expr {450 * $dbu}]
 set split_far    [expr {200 * $dbu}]
 set split_group  [expr {150 * $dbu}]
 set split_count  0
+set split_added  0
 foreach net [$block getNets] {
     if {![string match "clknet_*" [$net getName]]} continue
     set driver NULL
@@ -85,7 +86,9 @@ foreach net [$block getNets] {
         lassign [$iterm getAvgXY] ok x y
         lappend xs $x
         lappend ys $y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $split_far} {
+        # A split buffer of an earlier pass is left where it is.
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $split_far &&
+            ![string match "eco_clock_split_*" [[$iterm getInst] getName]]} {
             lappend far [list $iterm $x $y]
         }
     }
@@ -113,6 +116,11 @@ foreach net [$block getNets] {
             set sum_x [expr {$sum_x + $x}]
             set sum_y [expr {$sum_y + $y}]
         }
+        # A further ECO pass on an ECO's result finds the earlier names taken.
+        while {[$block findInst "eco_clock_split_$split_count"] ne "NULL" ||
+               [$block findNet "eco_clock_leaf_$split_count"] ne "NULL"} {
+            incr split_count
+        }
         set name "eco_clock_split_$split_count"
         set leaf [odb::dbNet_create $block "eco_clock_leaf_$split_count"]
         $leaf setSigType CLOCK
@@ -128,9 +136,10 @@ foreach net [$block getNets] {
         [$buffer findITerm X] connect $leaf
         puts "fcf eco: [$net getName] spread [expr {$spread / $dbu}] um, [llength $group] far sinks moved to $name"
         incr split_count
+        incr split_added
     }
 }
-puts "fcf eco: $split_count clock buffers added"
+puts "fcf eco: $split_added clock buffers added"
 
 repair_design_helper
 repair_timing_helper
@@ -176,7 +185,12 @@ foreach inst [$block getInsts] {
 }
 # Nets with markers in detailed routing's last report are routed again too,
 # and so are any that FCF_ECO_REROUTE_NETS names.
+# FCF_ECO_ROUTE_REPORT names another report, for a pass on an ECO's own
+# result (fcf_edge_check.tcl writes one for the whole die).
 set route_report [string map {/results/ /reports/} $source_dir]/5_route_drc.rpt
+if {[env_var_exists_and_non_empty FCF_ECO_ROUTE_REPORT]} {
+    set route_report $::env(FCF_ECO_ROUTE_REPORT)
+}
 if {![file exists $route_report]} {
     utl::error FLW 912 "ECO: detailed routing's report $route_report is missing"
 }

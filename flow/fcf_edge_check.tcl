@@ -28,3 +28,12 @@ foreach inst [$block getInsts] {
     }
 }
 puts "fcf eco: $markers router markers at the turned macros' edges ($index edges checked)"
+
+# With FCF_EDGE_ALL set, the whole die is checked too, into 6_eco_markers.rpt,
+# whose nets a further ECO pass can route again.
+if {[info exists ::env(FCF_EDGE_ALL)] && $::env(FCF_EDGE_ALL)} {
+    set die [$block getDieArea]
+    drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
+        -output_file $::env(FCF_EDGE_REPORTS)/6_eco_markers.rpt -marker_name fcf_all
+    puts "fcf eco: [[$block findMarkerCategory fcf_all] getMarkerCount] router markers on the die"
+}
