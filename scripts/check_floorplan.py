@@ -303,6 +303,27 @@ def clock_source(iterm):
     return ""
 
 
+def find_scan_follower(net):
+    """The flop whose SCD the net reaches, directly or through buffers that
+    repair added. Every buffer among the loads is searched, because a chain
+    net can also feed functional logic through buffers of its own."""
+    pending = [net]
+    visited = set()
+    while pending:
+        current = pending.pop(0)
+        if current is None or current.getName() in visited:
+            continue
+        visited.add(current.getName())
+        for iterm in current.getITerms():
+            if iterm.getMTerm().getName() == "SCD":
+                return iterm.getInst()
+        for iterm in current.getITerms():
+            if not iterm.isOutputSignal() and \
+                    re.search(r"__(buf|clkbuf|dlygate|dlymetal)", iterm.getInst().getMaster().getName()):
+                pending.append(iterm.getInst().findITerm("X").getNet())
+    return None
+
+
 def check_chains(block, report):
     scan_flops = {inst.getName(): inst for inst in block.getInsts()
                   if inst.findITerm("SCD") is not None and inst.findITerm("SCE") is not None}
@@ -319,21 +340,9 @@ def check_chains(block, report):
         length = 0
         last = None
         while net is not None:
-            follower = None
-            for iterm in net.getITerms():
-                if iterm.getMTerm().getName() == "SCD":
-                    follower = iterm.getInst()
-                    break
+            follower = find_scan_follower(net)
             if follower is None:
-                # Buffers added by repair are followed through.
-                buffer = next((iterm.getInst() for iterm in net.getITerms()
-                               if not iterm.isOutputSignal()
-                               and re.search(r"__(buf|clkbuf|dlygate|dlymetal)", iterm.getInst().getMaster().getName())),
-                              None)
-                if buffer is None:
-                    break
-                net = buffer.findITerm("X").getNet()
-                continue
+                break
             if follower.getName() in seen:
                 errors.append("chain %d loops at %s" % (chain, follower.getName()))
                 break
