@@ -500,7 +500,15 @@ writes the routed nets of those pins, rewrites each access (a met4 jog into
 the west stubs; on the east stubs a rotated via3 0.15 um inside the edge,
 whose met3 clears the ring bar by 0.31 um and whose met4 overlaps the stub by
 0.315 um, with met3 from the old access point and met3 fill against notches),
-reads the wires back and runs the router's checker along those edges.
+reads the wires back, and the router's checker then counts the markers
+along those edges in a session of its own.
+
+The ECO runs twice. The first pass repairs and routes on the routed base;
+its router also spends every iteration on the edge pins, which only the
+rewrite clears, and in run r15 it ended at 227 markers. The second pass
+starts from that result, routes again only the nets of the markers that a
+fresh check of the whole die finds, and ended at 27 (run r16). The rewrite
+leaves pins that an earlier pass rewrote.
 
 10 Band-power revision
 ======================

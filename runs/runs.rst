@@ -24,11 +24,13 @@ r10  detailed route, capped  -0.434    -1.261    +0.012  0         2,553   43,92
 r11  sign-off                -0.829    -1.671    +0.051  0         185     43,907  0.386
 r12  ECO and sign-off        -0.039    -0.039    +0.046  0         174     43,907  0.387
 r13  ECO and sign-off        -0.024    -0.024    +0.032  0         174     43,907  0.387
+r14  detailed route, stopped +0.108    0         +0.037  0         670     43,907  -
+r15  ECO and sign-off        -0.525    -0.708    +0.058  0         78      43,907  0.391
 ===  ======================  ========  ========  ======  ========  ======  ======  ==========
 
 Cells are synthesized standard cells. Area is the synthesized cell area, for
 r03 the placed cell area with scan flip-flops, taps and placement buffers,
-and for r07 and r11 to r13 sign-off's cell area. DRC counts the router's violations. r08's
-and r10's timing is after global route, because their detailed routes were
-stopped. r09 gives the congestion estimate, not a global route. r07's
-and r11 to r13's figures are the sign-off tool's; the others are the flow's.
+and for r07, r11 to r13 and r15 sign-off's cell area. DRC counts the router's violations. r08's,
+r10's and r14's timing is after global route, because their detailed routes
+were stopped. r09 gives the congestion estimate, not a global route. r07's
+and r11 to r13's and r15's figures are the sign-off tool's; the others are the flow's.
