@@ -24,9 +24,11 @@ built in a core of 2,131 x 1,637 um (die 2,142 x 1,648 um, aspect 1.30).
 
 ## Targets and results
 
-Figures come from the frozen RTL and the flow of commit e6daf9a (the base of
-run r15 and the second ECO pass of run r16, which sign-off reads) unless the
-table says otherwise. Bench figures come from
+Figures come from the frozen RTL and runs r15 (base and first ECO pass) and
+r16 (second ECO pass, which sign-off reads), built with the flow files of
+commits 84f34bc to e6daf9a as the run record says; r16's pin-access script is
+that of a903aab, before the fix of 818013c. The table says where a figure
+comes from another run. Bench figures come from
 `signoff run ... --only bench,coverage,mutants`. Paths through the SRAMs rest
 on the typical view scaled to each corner and are estimates.
 
