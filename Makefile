@@ -9,6 +9,26 @@ SIGNOFF    ?= signoff
 CONFIG     := signoff/fcf.toml
 FLOW_CORES ?= 8
 
+# The band-power revision (REVISION=bandpower) runs the same stages on the
+# patched copy of the RTL, with its own settings, work folders and sign-off
+# configuration.
+REVISION        ?= base
+BANDPOWER_SRC   := build/bandpower/src
+BANDPOWER_CORES ?= 7
+OWN_OUT          = build/own
+ifeq ($(REVISION),bandpower)
+CONFIG             := signoff/fcf_bandpower.toml
+FLOW_WORK          := $(CURDIR)/build/flow_bandpower
+FLOW_CONFIG        := $(CURDIR)/flow/config_bandpower.mk
+FLOW_RTL           := $(CURDIR)/$(BANDPOWER_SRC)/rtl
+ECO_PARASITICS_DIR := $(CURDIR)/build/signoff_bandpower
+VIEWS_DIR          := $(CURDIR)/build/views_bandpower
+VIEWS_SRAM         := $(FLOW_WORK)/views
+OWN_OUT             = build/own_bandpower
+else ifneq ($(REVISION),base)
+$(error REVISION is base or bandpower, not $(REVISION))
+endif
+
 # Sign-off and the hand-off views read the third ECO pass's database.
 VIEWS_RESULTS = $(ECO_C_RESULTS)
 VIEWS_AFTER   = eco
@@ -22,8 +42,13 @@ include flow/views.mk
 
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 
+# The revision's synthesis reads the patched copy
+ifeq ($(REVISION),bandpower)
+synth: bandpower-src
+endif
+
 .PHONY: test ci cases model-check xcheck bench function early floorplan-check macro-reset-check signoff own-checks \
-        bandpower-src bandpower-bench bandpower-function
+        layout signoff-revision bandpower-src bandpower-bench bandpower-function
 
 # ------------------------------------------------------------------------------
 # Model and vectors
@@ -65,8 +90,6 @@ macro-reset-check: place
 # Band-power revision
 # ------------------------------------------------------------------------------
 
-BANDPOWER_SRC := build/bandpower/src
-
 bandpower-src:
 # Fresh copy of the base sources
 	rm -rf $(BANDPOWER_SRC)
@@ -100,19 +123,43 @@ test: ci
 SIGNOFF_CORES ?= 8
 FINAL_ODB      = $(ECO_C_RESULTS)/6_final.odb
 
+# Layout and hand-off views of the revision that REVISION names
+layout: eco views
+
 # The project's own checks of what the sign-off command does not measure
-own-checks: eco views
+own-checks: layout
 	@status=0; \
-	$(PYTHON) scripts/run_scan_shift.py --db $(FINAL_ODB) || status=1; \
-	$(PYTHON) scripts/run_xcheck.py --netlist $(ECO_C_RESULTS)/6_final.v --out build/xcheck_netlist || status=1; \
-	$(PYTHON) scripts/run_clock_insertion.py --db $(FINAL_ODB) || status=1; \
-	openroad -python -exit scripts/check_targets.py --final $(FINAL_ODB) --placed $(PLACED_ODB) || status=1; \
+	$(PYTHON) scripts/run_scan_shift.py --db $(FINAL_ODB) --out $(OWN_OUT)/scan || status=1; \
+	$(PYTHON) scripts/run_xcheck.py --netlist $(ECO_C_RESULTS)/6_final.v --out $(OWN_OUT)/xcheck_netlist || status=1; \
+	$(PYTHON) scripts/run_clock_insertion.py --db $(FINAL_ODB) --spef-dir $(VIEWS_DIR) --out $(OWN_OUT)/clock_insertion || status=1; \
+	openroad -python -exit scripts/check_targets.py --final $(FINAL_ODB) --placed $(PLACED_ODB) $(OWN_TARGETS) || status=1; \
 	openroad -python -exit scripts/check_floorplan.py --db $(PLACED_ODB) || status=1; \
 	openroad -python -exit scripts/check_macro_reset.py --db $(FINAL_ODB) || status=1; \
 	exit $$status
 
-signoff: eco views
+# Sign-off and own checks of the revision that REVISION names
+signoff-revision: layout
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory REVISION=$(REVISION) own-checks || status=1; \
 	exit $$status
+
+# Both revisions. Their layouts run side by side, the base at FLOW_CORES and
+# the revision at BANDPOWER_CORES threads, and then the sign-off of each one
+# whose layout was built, since the revision's frozen check reads the base's
+# final database. Each line of output starts with its revision's name.
+REVISION_RUN = { $(MAKE) --no-print-directory REVISION=$(1) \
+	$(if $(filter bandpower,$(1)),FLOW_CORES=$(BANDPOWER_CORES) SIGNOFF_CORES=$(BANDPOWER_CORES)) \
+	$(2) 2>&1 | sed -u 's/^/[$(1)] /'; }
+
+signoff:
+	@set -o pipefail; \
+	$(call REVISION_RUN,base,layout) & base=$$!; \
+	$(call REVISION_RUN,bandpower,layout) & band=$$!; \
+	wait $$base; base_status=$$?; wait $$band; band_status=$$?; \
+	if [ $$base_status = 0 ]; then $(call REVISION_RUN,base,signoff-revision) & base=$$!; fi; \
+	if [ $$band_status = 0 ]; then $(call REVISION_RUN,bandpower,signoff-revision) & band=$$!; fi; \
+	if [ $$base_status = 0 ]; then wait $$base; base_status=$$?; fi; \
+	if [ $$band_status = 0 ]; then wait $$band; band_status=$$?; fi; \
+	echo "make signoff: base exit $$base_status, bandpower exit $$band_status"; \
+	[ $$base_status = 0 ] && [ $$band_status = 0 ]

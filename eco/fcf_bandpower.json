@@ -61,7 +61,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/config_bandpower.mk",
     "sdc": [
       "constraints/fcf_func.sdc"
     ]

@@ -9,15 +9,16 @@ endif
 
 # Until config.mk includes config_backend.mk, a run can name a config that
 # includes both.
-BACKEND_CONFIG ?= $(FLOW_ROOT)/flow/config.mk
+BACKEND_CONFIG ?= $(FLOW_CONFIG)
 
 BACKEND_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(BACKEND_CONFIG) \
+	FCF_RTL=$(FLOW_RTL) \
 	WORK_HOME=$(FLOW_WORK) \
 	FCF_VIEWS=$(FLOW_WORK)/views \
 	NUM_CORES=$(FLOW_CORES)
 
-BACKEND_COMMON_INPUTS = $(FLOW_ROOT)/flow/config.mk \
+BACKEND_COMMON_INPUTS = $(FLOW_CONFIGS) \
 	$(FLOW_ROOT)/flow/config_backend.mk \
 	$(FLOW_ROOT)/flow/fcf_padding.tcl \
 	$(FLOW_ROOT)/flow/fcf_stage_report.tcl
@@ -105,7 +106,7 @@ endef
 # by 0.25 ns on the worst path of run r15. $(1) name of the sign-off folder,
 # $(2) results folder.
 ECO_SIGNOFF_PARASITICS ?= 0
-ECO_PARASITICS_DIR      = $(FLOW_ROOT)/build/signoff
+ECO_PARASITICS_DIR     ?= $(FLOW_ROOT)/build/signoff
 # The check fails on open nets (run r16), which the pass then routes again,
 # so its verdict does not stop the pass; the SPEF files must be there.
 define eco_parasitics

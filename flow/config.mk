@@ -11,6 +11,7 @@ export FCF_ROOT        ?= $(abspath $(dir $(DESIGN_CONFIG))..)
 export FCF_FLOW        = $(FCF_ROOT)/flow
 export FCF_CONSTRAINTS = $(FCF_ROOT)/constraints
 export FCF_VIEWS       ?= $(FCF_ROOT)/build/flow/views
+export FCF_RTL         ?= $(FCF_ROOT)/rtl
 
 KIT_LIB_DIR  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_NAMES   = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
@@ -22,7 +23,7 @@ SRAM_GDS_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
 # Inputs
 # ------------------------------------------------------------------------------
 
-export VERILOG_FILES   = $(sort $(wildcard $(FCF_ROOT)/rtl/*.sv))
+export VERILOG_FILES   = $(sort $(wildcard $(FCF_RTL)/*.sv))
 export SDC_FILE        = $(FCF_CONSTRAINTS)/fcf_flow.sdc
 export ADDITIONAL_LEFS = $(SRAM_LEFS)
 export ADDITIONAL_LIBS = $(SRAM_LIBS)

@@ -9,18 +9,25 @@ FLOW_CORES   ?= 8
 FLOW_STAMPS   = $(FLOW_WORK)/stamps
 FLOW_RESULTS  = $(FLOW_WORK)/results/sky130hd/fcf/base
 
+# A revision names its own settings, which include config.mk, and the folder
+# of its RTL. Every stage's hash covers both settings files.
+FLOW_CONFIG  ?= $(FLOW_ROOT)/flow/config.mk
+FLOW_CONFIGS  = $(sort $(FLOW_ROOT)/flow/config.mk $(FLOW_CONFIG))
+FLOW_RTL     ?= $(FLOW_ROOT)/rtl
+
 FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
+	FCF_RTL=$(FLOW_RTL) \
 	WORK_HOME=$(FLOW_WORK) \
 	FCF_VIEWS=$(FLOW_WORK)/views \
 	NUM_CORES=$(FLOW_CORES)
 
-FLOW_SYNTH_INPUTS = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)) \
-	$(FLOW_ROOT)/flow/config.mk \
+FLOW_SYNTH_INPUTS = $(sort $(wildcard $(FLOW_RTL)/*.sv)) \
+	$(FLOW_CONFIGS) \
 	$(FLOW_ROOT)/flow/macro_views.py \
 	$(sort $(wildcard $(FLOW_ROOT)/constraints/*))
 
-FLOW_FLOORPLAN_INPUTS = $(FLOW_ROOT)/flow/config.mk \
+FLOW_FLOORPLAN_INPUTS = $(FLOW_CONFIGS) \
 	$(FLOW_ROOT)/flow/fcf_geometry.tcl \
 	$(FLOW_ROOT)/flow/fcf_pins.tcl \
 	$(FLOW_ROOT)/flow/fcf_scan_replace.tcl \
@@ -29,7 +36,7 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_ROOT)/flow/config.mk \
 	$(FLOW_ROOT)/flow/fcf_pdn.tcl \
 	$(FLOW_ROOT)/flow/fcf_pdn_check.tcl
 
-FLOW_PLACE_INPUTS = $(FLOW_ROOT)/flow/config.mk \
+FLOW_PLACE_INPUTS = $(FLOW_CONFIGS) \
 	$(FLOW_ROOT)/flow/fcf_scan_stitch.tcl \
 	$(FLOW_ROOT)/flow/fcf_padding.tcl \
 	$(FLOW_ROOT)/flow/fcf_resize_post.tcl \
@@ -66,7 +73,7 @@ flow-views:
 
 synth:
 	$(call flow_stage,synth,$(FLOW_SYNTH_INPUTS),,$(FLOW_RESULTS)/1_synth.odb,\
-		$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk flow-views && \
+		$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk FLOW_WORK=$(FLOW_WORK) flow-views && \
 		$(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
 
 floorplan: synth
@@ -76,7 +83,7 @@ floorplan: synth
 place: floorplan
 	$(call flow_stage,place,$(FLOW_PLACE_INPUTS),$(FLOW_STAMPS)/floorplan,$(FLOW_RESULTS)/3_place.odb,\
 		$(FLOW_ORFS) do-place && \
-		$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk flow-image)
+		$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk FLOW_WORK=$(FLOW_WORK) flow-image)
 
 # Picture of the placed block, 800 px wide
 flow-image:

@@ -1,0 +1,19 @@
+# ==============================================================================
+# config_bandpower.mk
+# OpenROAD flow settings of the band-power revision
+# ==============================================================================
+
+# The revision keeps the base's outline, pins, macros and scripts. The
+# Makefile names the patched copy of the RTL (make bandpower-src) in FCF_RTL.
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# The revision's 5,374 further cells leave no room at the base's density of
+# 0.50 in the channels beside the slot, and the placer spread the datapath
+# and the registers outward. The global route estimate then overflowed by
+# 4,247 at 0.50 (run r27) and by 1,322 at 0.60 (run r30), where the demand
+# fell from 455,045 to 373,356 tracks.
+export PLACE_DENSITY = 0.60
