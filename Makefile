@@ -16,6 +16,9 @@ REVISION        ?= base
 BANDPOWER_SRC   := build/bandpower/src
 BANDPOWER_CORES ?= 7
 OWN_OUT          = build/own
+# Utilization target of the own checks: the base about 43% and the revision
+# 46% (specification, section 8.1)
+OWN_TARGETS      = --utilization 41 46
 ifeq ($(REVISION),bandpower)
 CONFIG             := signoff/fcf_bandpower.toml
 FLOW_WORK          := $(CURDIR)/build/flow_bandpower
@@ -25,6 +28,7 @@ ECO_PARASITICS_DIR := $(CURDIR)/build/signoff_bandpower
 VIEWS_DIR          := $(CURDIR)/build/views_bandpower
 VIEWS_SRAM         := $(FLOW_WORK)/views
 OWN_OUT             = build/own_bandpower
+OWN_TARGETS         = --utilization 44 46
 else ifneq ($(REVISION),base)
 $(error REVISION is base or bandpower, not $(REVISION))
 endif
@@ -131,9 +135,11 @@ own-checks: layout
 	@status=0; \
 	$(PYTHON) scripts/run_scan_shift.py --db $(FINAL_ODB) --out $(OWN_OUT)/scan || status=1; \
 	$(PYTHON) scripts/run_xcheck.py --netlist $(ECO_C_RESULTS)/6_final.v --out $(OWN_OUT)/xcheck_netlist || status=1; \
-	$(PYTHON) scripts/run_clock_insertion.py --db $(FINAL_ODB) --spef-dir $(VIEWS_DIR) --out $(OWN_OUT)/clock_insertion || status=1; \
-	openroad -python -exit scripts/check_targets.py --final $(FINAL_ODB) --placed $(PLACED_ODB) $(OWN_TARGETS) || status=1; \
-	openroad -python -exit scripts/check_floorplan.py --db $(PLACED_ODB) || status=1; \
+	$(PYTHON) scripts/run_clock_insertion.py --db $(FINAL_ODB) --spef-dir $(VIEWS_DIR) --sram-views $(VIEWS_SRAM) \
+		--out $(OWN_OUT)/clock_insertion || status=1; \
+	openroad -python -exit scripts/check_targets.py --final $(FINAL_ODB) --placed $(PLACED_ODB) \
+		--config flow/config.mk --config $(FLOW_CONFIG) $(OWN_TARGETS) || status=1; \
+	openroad -python -exit scripts/check_floorplan.py --db $(PLACED_ODB) --config flow/config.mk --config $(FLOW_CONFIG) || status=1; \
 	openroad -python -exit scripts/check_macro_reset.py --db $(FINAL_ODB) || status=1; \
 	exit $$status
 

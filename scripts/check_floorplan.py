@@ -4,7 +4,7 @@
 # Floorplan and scan targets of the placed block
 # ==============================================================================
 
-# Run as: openroad -python -exit scripts/check_floorplan.py [--db FILE]
+# Run as: openroad -python -exit scripts/check_floorplan.py [--db FILE] [--config FILE]...
 
 import argparse
 import os
@@ -49,12 +49,15 @@ MACRO_PIN_SIDES = {
 # Settings
 # ------------------------------------------------------------------------------
 
-def read_config(path):
+# A later file overrides an earlier one, as a revision's settings override
+# the base's.
+def read_config(paths):
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -387,11 +390,16 @@ def check_chains(block, report):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--db", default=DEFAULT_DB)
-    parser.add_argument("--config", default=os.path.join(ROOT, "flow/config.mk"))
+    parser.add_argument("--config", action="append",
+                        help="flow settings, repeated for a revision's own file (default flow/config.mk)")
     parser.add_argument("--geometry", default=os.path.join(ROOT, "flow/fcf_geometry.tcl"))
     arguments = parser.parse_args()
+    configs = arguments.config or [os.path.join(ROOT, "flow/config.mk")]
+    missing = [path for path in configs if not os.path.exists(path)]
+    if missing:
+        parser.error("settings file %s is missing" % missing[0])
 
-    settings = read_config(arguments.config)
+    settings = read_config(configs)
     halo, slots = read_geometry(arguments.geometry)
     database = odb.dbDatabase.create()
     database = odb.read_db(database, arguments.db)

@@ -5,6 +5,7 @@
 # ==============================================================================
 
 # Run as: openroad -python -exit scripts/check_targets.py [--final FILE] [--placed FILE]
+#         [--config FILE]... [--utilization LOW HIGH]
 
 import argparse
 import os
@@ -16,7 +17,9 @@ import odb
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import Report, check_utilization, read_config, side_of  # noqa: E402
 
-BASE_UTILIZATION = (0.41, 0.46)
+# Utilization target in percent. The outline set at RTL freeze puts the
+# band-power revision at 46% and the base at about 43%.
+BASE_UTILIZATION = (41.0, 46.0)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RESULTS = os.path.join(ROOT, "build/flow/results/sky130hd/fcf/base")
@@ -183,12 +186,22 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--final", default=os.path.join(RESULTS, "6_final.odb"))
     parser.add_argument("--placed", default=os.path.join(RESULTS, "3_place.odb"))
-    parser.add_argument("--config", default=os.path.join(ROOT, "flow/config.mk"))
+    parser.add_argument("--config", action="append",
+                        help="flow settings, repeated for a revision's own file (default flow/config.mk)")
+    parser.add_argument("--utilization", nargs=2, type=float, metavar=("LOW", "HIGH"),
+                        default=BASE_UTILIZATION, help="utilization target in percent (default 41 46)")
     arguments = parser.parse_args()
+    configs = arguments.config or [os.path.join(ROOT, "flow/config.mk")]
+    missing = [path for path in configs if not os.path.exists(path)]
+    if missing:
+        parser.error("settings file %s is missing" % missing[0])
+    low, high = arguments.utilization
+    if not 0 < low <= high <= 100:
+        parser.error("--utilization needs 0 < LOW <= HIGH <= 100, got %g %g" % (low, high))
 
     print("fcf targets of %s (utilization from %s)" % (arguments.final, arguments.placed))
     report = Report()
-    settings = read_config(arguments.config)
+    settings = read_config(configs)
 
     final = read_block(arguments.final)
     if final is None:
@@ -203,13 +216,9 @@ def main():
     if placed is None:
         report.item("placed database", False, "%s is missing" % arguments.placed)
     else:
-        utilization = check_utilization(placed, report, placed.getDbUnitsPerMicron())
-
-        # The base comes to about 43% in the outline that gives the
-        # band-power revision 46%
-        report.item("base utilization", BASE_UTILIZATION[0] <= utilization <= BASE_UTILIZATION[1],
-                    "%.1f%%, target %.0f%% to %.0f%%" % (100 * utilization, 100 * BASE_UTILIZATION[0],
-                                                        100 * BASE_UTILIZATION[1]))
+        utilization = 100 * check_utilization(placed, report, placed.getDbUnitsPerMicron())
+        report.item("utilization target", low <= utilization <= high,
+                    "%.1f%%, target %g%% to %g%%" % (utilization, low, high))
 
     if report.failures:
         print("TARGETS FAIL: %d target(s) missed" % report.failures)

@@ -3,7 +3,7 @@
 # Clock insertion delay to every sink at one corner
 # ==============================================================================
 
-# Run as: FCF_CORNER=ss_100C_1v60 [FCF_DB=...] [FCF_SPEF=...] [FCF_LIMIT_NS=...]
+# Run as: FCF_CORNER=ss_100C_1v60 [FCF_DB=...] [FCF_SPEF=...] [FCF_VIEWS=...] [FCF_LIMIT_NS=...]
 #         openroad -no_init -exit scripts/clock_insertion.tcl
 
 set root [file dirname [file dirname [file normalize [info script]]]]

@@ -16,12 +16,24 @@ corners = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--db", default=str(root / "build/flow/results/sky130hd/fcf/base/6_final.odb"))
-parser.add_argument("--spef-dir", default=str(root / "build/views"),
-                    help="folder holding fcf_CORNER.spef; corners without one use estimated wires")
+parser.add_argument("--spef-dir",
+                    help="folder holding fcf_CORNER.spef, which must exist when named (default build/views); "
+                         "corners without one use estimated wires")
+parser.add_argument("--sram-views", default=str(root / "build/flow/views"),
+                    help="folder holding the two SRAM Liberty views of the flow")
 parser.add_argument("--limit", help="insertion limit of clk at ss in ns, in place of 3.5")
 parser.add_argument("--corners", nargs="+", default=corners, choices=corners)
 parser.add_argument("--out", default=str(root / "build/clock_insertion"))
+parser.add_argument("--threads", type=int, default=4, help="openroad threads of each corner's session")
 args = parser.parse_args()
+
+# A folder that is named but missing would turn every corner into estimated
+# wires, so it stops the run.
+if args.spef_dir and not Path(args.spef_dir).is_dir():
+    parser.error(f"SPEF folder {args.spef_dir} is missing")
+spef_dir = Path(args.spef_dir or root / "build/views")
+if args.threads < 1:
+    parser.error("--threads needs at least 1")
 
 out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
@@ -33,14 +45,15 @@ out.mkdir(parents=True, exist_ok=True)
 failed = []
 rows = []
 for corner in args.corners:
-    environment = dict(os.environ, FCF_CORNER=corner, FCF_DB=str(Path(args.db).resolve()))
-    spef = Path(args.spef_dir) / f"fcf_{corner}.spef"
+    environment = dict(os.environ, FCF_CORNER=corner, FCF_DB=str(Path(args.db).resolve()),
+                       FCF_VIEWS=str(Path(args.sram_views).resolve()))
+    spef = spef_dir / f"fcf_{corner}.spef"
     environment["FCF_SPEF"] = str(spef) if spef.exists() else ""
     if args.limit:
         environment["FCF_LIMIT_NS"] = args.limit
 
     log = out / f"{corner}.log"
-    command = ["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit",
+    command = ["openroad", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
                str(root / "scripts/clock_insertion.tcl")]
     with open(log, "w") as handle:
         result = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT, cwd=root)
