@@ -13,7 +13,11 @@ include $(dir $(DESIGN_CONFIG))config.mk
 
 # The revision's 5,374 further cells leave no room at the base's density of
 # 0.50 in the channels beside the slot, and the placer spread the datapath
-# and the registers outward. The global route estimate then overflowed by
-# 4,247 at 0.50 (run r27) and by 1,322 at 0.60 (run r30), where the demand
-# fell from 455,045 to 373,356 tracks.
-export PLACE_DENSITY = 0.60
+# and the registers outward. The global route estimate overflowed by 4,247 at
+# 0.50 (run r27), and by 1,322 at 0.60 (run r30), where demand fell from
+# 455,045 to 373,356 tracks. The soft blockages in the column gaps then held
+# 197,000 um2 of the free area back. Without those of the middle and north
+# rows the estimate came to no overflow at 0.60 (run r30), and with none at
+# all to 26, at the south mouth of the gap beside the pins (run r30).
+export PLACE_DENSITY     = 0.60
+export FCF_GAP_BLOCKAGES = south

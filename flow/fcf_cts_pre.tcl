@@ -428,5 +428,9 @@ foreach inst $trunk {
 # get no non-default rule, because its double spacing cost channel tracks
 # that global routing could not spare.
 set tree_nets [concat {*}[dict values $::fcf_clock_trees]]
-set ::env(CTS_ARGS) [list -sink_clustering_enable -no_insertion_delay -apply_ndr none -clk_nets $tree_nets]
+# The tree builder splits the names at spaces, so they go as one string. As
+# a list, a name with brackets (u_band_power/g_channel\[0\].power_clk) would
+# keep the braces that quote it, and the tree builder would not find it
+# (CTS-0056).
+set ::env(CTS_ARGS) [list -sink_clustering_enable -no_insertion_delay -apply_ndr none -clk_nets [join $tree_nets " "]]
 puts "fcf cts: trunks of [llength $trunk] buffers, [llength $tree_nets] nets for the tree builder"

@@ -126,9 +126,20 @@ foreach inst $placed {
 # side-by-side macros, and global routing then overflows at their mouths. A
 # soft blockage keeps global placement out of every gap under 120 um, over the
 # height that both macros share, and still lets legalization and repair use it.
+# FCF_GAP_BLOCKAGES names the macro rows whose gaps are kept so, by the row
+# of the gap's west macro (all three by default).
 set gap_limit [expr {round(120.0 * $::fcf_dbu)}]
+set gap_rows {south middle north}
+if {[info exists ::env(FCF_GAP_BLOCKAGES)]} {
+    set gap_rows $::env(FCF_GAP_BLOCKAGES)
+}
+foreach {role master column row orient} $::macro_slots {
+    set slot_row($role) $row
+}
 set blockages 0
 foreach left $placed {
+    set left_row $slot_row([lindex [split [$left getName] /] 0])
+    if {$left_row ni $gap_rows} continue
     foreach right $placed {
         set a [$left getBBox]
         set b [$right getBBox]
