@@ -21,3 +21,15 @@ include $(dir $(DESIGN_CONFIG))config.mk
 # all to 26, at the south mouth of the gap beside the pins (run r30).
 export PLACE_DENSITY     = 0.60
 export FCF_GAP_BLOCKAGES = south
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# After the clock tree and repair, global routing of that placement left 4
+# overflowing gcells in its congestion report (run r30, against 244 at its
+# fifth iteration), and layer assignment 177 overflowing edges, 140 of them on
+# met3 (the base has none). The detailed router chooses layers within the
+# guides itself, so the stage keeps its result and the router's markers and
+# the ECO passes judge it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
