@@ -52,7 +52,7 @@ synth: bandpower-src
 endif
 
 .PHONY: test ci cases model-check xcheck bench function early floorplan-check macro-reset-check signoff own-checks \
-        layout signoff-revision bandpower-src bandpower-bench bandpower-function
+        layout signoff-revision bandpower-src bandpower-bench bandpower-place bandpower-function
 
 # ------------------------------------------------------------------------------
 # Model and vectors
@@ -85,7 +85,7 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
 floorplan-check: place
-	openroad -python -exit scripts/check_floorplan.py --db $(PLACED_ODB)
+	openroad -python -exit scripts/check_floorplan.py --db $(PLACED_ODB) --config flow/config.mk --config $(FLOW_CONFIG)
 
 macro-reset-check: place
 	openroad -python -exit scripts/check_macro_reset.py --db $(PLACED_ODB)
@@ -109,6 +109,10 @@ bandpower-src:
 bandpower-bench: bandpower-src
 	$(SIGNOFF) run signoff/fcf_bandpower.toml --only lock,design,bench --out build/signoff/bandpower_bench
 
+# The revision's synthesis and placement, with its floorplan check
+bandpower-place:
+	$(MAKE) --no-print-directory REVISION=bandpower floorplan-check
+
 bandpower-function: bandpower-src
 	$(SIGNOFF) run signoff/fcf_bandpower.toml --only lock,design,bench,coverage,mutants --out build/signoff/bandpower_function
 
@@ -116,7 +120,7 @@ bandpower-function: bandpower-src
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: model-check xcheck function bandpower-bench place early floorplan-check macro-reset-check
+ci: model-check xcheck function bandpower-bench place early floorplan-check macro-reset-check bandpower-place
 
 test: ci
 

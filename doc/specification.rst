@@ -449,6 +449,13 @@ in the east gap between the output macros, and clk at the middle of the south
 edge with the APB pins to its west and the scan pins to its east. Every bus is
 placed in bit order.
 
+The band-power revision has the same macros, channels and pins. Its further
+cells need the gaps of the middle and north rows, so only the three gaps of
+the south row keep their blockages, and it is placed at a density of 0.60
+against the base's 0.50. Its global route estimate overflowed by 1,322 with
+every gap blocked and by 26 with none, at the south mouth of the gap between
+banks 2 and 3, and not at all with the south row blocked (run r30).
+
 9 Power and clock
 =================
 
