@@ -22,14 +22,13 @@ include $(dir $(DESIGN_CONFIG))config.mk
 export PLACE_DENSITY     = 0.60
 export FCF_GAP_BLOCKAGES = south
 
-# ------------------------------------------------------------------------------
-# Global route
-# ------------------------------------------------------------------------------
-
-# After the clock tree and repair, global routing of that placement left 4
-# overflowing gcells in its congestion report (run r30, against 244 at its
-# fifth iteration), and layer assignment 177 overflowing edges, 140 of them on
-# met3 (the base has none). The detailed router chooses layers within the
-# guides itself, so the stage keeps its result and the router's markers and
-# the ECO passes judge it.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# In that placement the south outer channel between the APB read-data pins
+# and the scan pins, at the foot of the clock spine, held 7,795 um2 of cells
+# (45%), 3,264 um2 of them the unit's accumulators, against 3,282 um2 (19%) in
+# the base. After the clock tree, global routing ended with 177 overflowing
+# edges after layer assignment (run r30), and with the overflow allowed it
+# detoured a leaf of the unit's gated clock there to 6.6 ns of insertion (run
+# r31). A soft blockage over that stretch of the channel, from the core's
+# edge to the banks, gave no overflow and a latest clock arrival of 2.940 ns
+# at ss (run r31).
+export FCF_EXTRA_BLOCKAGES = 850 5.44 1250 54

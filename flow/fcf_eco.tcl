@@ -375,10 +375,7 @@ dict for {name net} $changed_nets {
 }
 puts "fcf eco: $changed_cells cells changed, [dict size $changed_nets] nets to route again"
 
-# The band-power revision's global route ends with layer overflow that the
-# detailed router resolves (config_bandpower.mk), so the incremental route
-# keeps its result there too. Without overflow the flag changes nothing.
-global_route -end_incremental -allow_congestion
+global_route -end_incremental
 
 # ------------------------------------------------------------------------------
 # Detailed route, antennas and fill

@@ -187,6 +187,18 @@ foreach {x y} $corners {
 }
 puts "fcf macros: soft blockages at [expr {[llength $corners] / 2}] slot corners"
 
+# Further soft blockages, x0 y0 x1 y1 in um for each, from
+# FCF_EXTRA_BLOCKAGES (none by default)
+if {[info exists ::env(FCF_EXTRA_BLOCKAGES)]} {
+    foreach {x0 y0 x1 y1} $::env(FCF_EXTRA_BLOCKAGES) {
+        set blockage [odb::dbBlockage_create $::fcf_block \
+            [expr {round($x0 * $::fcf_dbu)}] [expr {round($y0 * $::fcf_dbu)}] \
+            [expr {round($x1 * $::fcf_dbu)}] [expr {round($y1 * $::fcf_dbu)}]]
+        $blockage setSoft
+        puts "fcf macros: soft blockage ($x0 $y0) to ($x1 $y1) um"
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Tie cells
 # ------------------------------------------------------------------------------
