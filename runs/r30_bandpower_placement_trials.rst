@@ -99,10 +99,8 @@ Decision
 The revision takes h: PLACE_DENSITY 0.60 and FCF_GAP_BLOCKAGES = south in
 flow/config_bandpower.mk. `make place REVISION=bandpower` at 4 threads gave
 the same placement (placed HPWL 2,036,137 um), shown in
-r30_bandpower_place.png. Its global route keeps the result with the overflow
-that remains (-allow_congestion), for the detailed router and the ECO passes
-to resolve, and the release run is the first to take the revision past
-global route.
+r30_bandpower_place.png. Its global route still overflowed after the tree;
+run r31 found the cause at the south edge and added a blockage there.
 
 Not run: detailed route of any trial; a congestion picture of h's global
 route (the heat map dump of the routing grid shows the macros at 100% and
