@@ -454,7 +454,13 @@ cells need the gaps of the middle and north rows, so only the three gaps of
 the south row keep their blockages, and it is placed at a density of 0.60
 against the base's 0.50. Its global route estimate overflowed by 1,322 with
 every gap blocked and by 26 with none, at the south mouth of the gap between
-banks 2 and 3, and not at all with the south row blocked (run r30).
+banks 2 and 3, and not at all with the south row blocked (run r30). A
+further soft blockage covers the south outer channel from x = 850 to
+1,250 um, between the APB read-data pins and the scan pins at the foot of
+the clock spine. The unit's accumulators and the result copies had filled it
+to 45% (the base 19%), and global routing after the clock tree overflowed
+there and detoured a clock leaf to 6.6 ns. With the blockage it has no
+overflow (run r31).
 
 9 Power and clock
 =================
