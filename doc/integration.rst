@@ -10,15 +10,17 @@ repeater places it twice, once per link direction. It comes in two revisions
 with the same outline and pins: the base, and the band-power revision, which
 drives irq. The ports, registers and resets are specified in the interface
 document (fcf interface). This note gives what the chip level must provide
-and what it receives. Figures come from run r29, a ``make signoff`` of the
-base that kept the placement and routing of run r23, and its hand-off views
-come from that layout.
+and what it receives. Figures come from run r32, a ``make signoff`` of both
+revisions from an empty work folder at commit 4b598dd, and the base's
+hand-off views come from its layout. Every figure of the base there equals
+that of run r29, which the earlier version of this note gave.
 
 The base is not signed off, because its die is larger than the
 specification's goal for the outline (section 7) and its utilization is
 below the target. Its layout has no antenna net and no pin over a slew, load
 or fanout limit, and route, DRC deck and LVS are clean. The band-power
-revision has no layout yet (section 8).
+revision is placed and globally routed, and run r32 was still building its
+routed layout and views when this was written (section 8).
 
 2 Clocks and resets
 ===================
@@ -262,11 +264,16 @@ corner (specification, section 9.3), so the Liberty models are estimates for
 those paths, as are the power and IR drop figures of section 6. The DRC and
 LVS of run r29 treat the macros as black boxes, which the kit provides.
 
-The band-power revision's views are not built. Its layout has only been
-placed (run r27), and no make target builds its layout, views or full
-sign-off yet (specification, section 12). Its pins and outline are frozen to
-the base's, so the chip level can plan it from the base's LEF abstract. None
-of the base's timing, insertion delay, scan or power figures applies to it.
+``make views REVISION=bandpower`` writes the band-power revision's views,
+with the same names, into build/views_bandpower/, and ``make signoff`` builds
+them. Run r32 was still building them when this was written (specification,
+section 12). The revision's pins and outline are frozen to the base's, and
+sign-off's frozen check compares them with the base's final layout, so the
+chip level can plan it from the base's LEF abstract. None of the base's
+timing, insertion delay, scan or power figures applies to it. At global
+route its latest clk arrival at ss was 2.940 ns (run r31), and its placed
+database in run r32 has eight chains of 683, 683, 683, 684, 683, 683, 684 and 514
+flip-flops (5,297 in all).
 
 9 Revisions
 ===========

@@ -1047,9 +1047,11 @@ POINTS_PER_CYCLE values 2 and 3 are not built. The RTL implements 4 only,
 and elaboration stops with an error on any other value.
 
 The band-power revision's RTL and bench exist as patches and pass the bench,
-coverage and mutant checks, but its layout has only been placed (run r27),
-where the global route estimate overflows by 4,247 beside the west column.
-Its own flow targets, hand-off views and sign-off are not built yet.
+coverage and mutant checks. Its flow (REVISION=bandpower) places it with the
+settings of section 8.3 and routes it globally with no overflow, setup and
+hold met and the latest clk arrival at 2.940 ns at ss (runs r30 and r31).
+Its routed layout, hand-off views and sign-off were being built by run r32
+when this was written, and it is not signed off.
 
 The outline of the specification's goal (die area at most 2,990,000 um2) did
 not fit the global route estimate in three arrangements (runs r09, r24 and

@@ -1,0 +1,84 @@
+===============================================================================
+r32 make signoff of both revisions
+===============================================================================
+
+`make signoff FLOW_CORES=8 BANDPOWER_CORES=7` ran on a clean clone of commit
+4b598dd from an empty work folder, starting at 10:32:23. It builds the base
+at 8 threads and the band-power revision at 7 threads side by side, and signs
+each off once both layouts are built. A first start at 49282ff was stopped by
+hand when the revision's global route stopped on overflow (run r31), and one
+at 7d19ba2 after two minutes, to free the cores for the trials of runs r30
+and r31.
+
+The base's layout ended at 12:34:57. Because make signoff holds both
+sign-offs until the revision's layout is built as well, the base's sign-off
+and own checks ran at once in the same folder, with the command that make
+signoff runs for it (`make REVISION=base signoff-revision`, 8 threads), from
+12:35:51 to 12:50:42.
+
+Base
+====
+
+Sign-off verdict: SIGNOFF OPEN, 29 checks passed, only goals open (die area,
+listed in signoff/pending). frozen, rebuilt, levels and faults have nothing
+to judge. record passed: every figure agrees with run r29's, and the base's
+placement picture is the same file. Own checks: scan shift, the four-state
+run on the final netlist, clock insertion at every corner, the floorplan and
+the macro reset checks pass. check_targets fails on utilization only (27.6%
+against 41 to 46%, listed in signoff/pending), so the command exits with 2.
+
+The sign-off figures of the base are listed below.
+
+==================================  ==========================================
+Figure                              Value
+==================================  ==========================================
+setup at ss, func and shift         +0.267 ns, +1.086 ns
+setup at tt, func and shift         +2.958 ns, +5.126 ns
+setup at ff, func and shift         +3.841 ns, +7.003 ns
+hold at ff, ss and tt (both modes)  +0.050 ns, +0.349 ns, +0.119 ns
+clk insertion min / mean / max      ss 2.276 / 2.696 / 2.993 ns,
+                                    tt 1.253 / 1.483 / 1.676 ns,
+                                    ff 0.826 / 0.973 / 1.094 ns
+pclk insertion min / mean / max     ss 1.894 / 2.061 / 2.227 ns,
+                                    tt 1.047 / 1.154 / 1.251 ns,
+                                    ff 0.689 / 0.767 / 0.831 ns
+clock-pin slew at tt                112 ps
+router markers before the ECO       154 (iteration 14)
+router markers, sign-off            0
+antenna nets                        0
+DRC deck, LVS                       clean
+IR drop, power                      0.057%, 141.9 mW (estimates)
+cell area                           0.393 mm2
+scan chains                         609, 610, 610, 609, 610, 610, 610, 239
+==================================  ==========================================
+
+Stage times of the base at 8 threads are listed below, from its logs.
+
+==========================================  ===========
+Stage                                       Time
+==========================================  ===========
+synthesis                                   47 s
+floorplan and placement                     3 min 23 s
+clock tree                                  54 s
+global route                                3 min 34 s
+detailed route, 15 iterations               37 min 8 s
+final report and GDS of the base            1 min 56 s
+first ECO pass                              20 min 40 s
+second ECO pass                             15 min 26 s
+third ECO pass                              15 min 39 s
+antenna rounds (4; 0 nets in the last)      18 min 5 s
+final report and GDS of the third pass      1 min 35 s
+hand-off views                              3 min 27 s
+layout in all                               2 h 2 min 34 s
+sign-off and own checks                     14 min 51 s
+==========================================  ===========
+
+Band-power revision
+===================
+
+The revision's stages up to global route repeat run r31's trial b exactly
+(global route overflow 0, setup +0.076 ns and hold +0.059 ns at the stage,
+latest clk arrival 2.940 ns at ss). Detailed routing took 2 h 10 min at 7
+threads, against the base's 37 min at 8: the router's count was 68,775,
+52,392, 49,815, 20,181, 9,661, 6,382, 4,296, 3,318, 2,733, 1,869, 885, 657,
+529 and 463 at iterations 0 to 13 (the base's 49,027 to 157 and 154).
