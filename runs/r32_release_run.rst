@@ -78,7 +78,9 @@ Band-power revision
 
 The revision's stages up to global route repeat run r31's trial b exactly
 (global route overflow 0, setup +0.076 ns and hold +0.059 ns at the stage,
-latest clk arrival 2.940 ns at ss). Detailed routing took 2 h 10 min at 7
-threads, against the base's 37 min at 8: the router's count was 68,775,
-52,392, 49,815, 20,181, 9,661, 6,382, 4,296, 3,318, 2,733, 1,869, 885, 657,
-529 and 463 at iterations 0 to 13 (the base's 49,027 to 157 and 154).
+latest clk arrival 2.940 ns at ss). Detailed routing took 2 h 13 min at 7
+threads (10:43:18 to 12:56:35), against the base's 37 min at 8: the router's
+count was 68,775, 52,392, 49,815, 20,181, 9,661, 6,382, 4,296, 3,318, 2,733,
+1,869, 885, 657, 529, 463 and 361 at iterations 0 to 14, against the base's
+49,027, 35,659, 33,219, 8,440 and so on to 154. The first ECO pass started at
+12:58:11.

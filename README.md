@@ -47,7 +47,7 @@ are estimates.
 | Insertion delay of clk at ss | 3.5 ns | 2.993 ns (mean 2.696; tt 1.676, ff 1.094) (r32) | 2.940 ns at global route (r31); routed: open |
 | Clock-pin slew at tt | 150 ps | 112 ps (r32) | open |
 | Global route overflow | none | none (r32) | none (r31, r32) |
-| Detailed route | clean | clean; 154 markers before the ECO (r32) | 463 markers at iteration 13 before the ECO (r32) |
+| Detailed route | clean | clean; 154 markers before the ECO (r32) | 361 markers before the ECO (r32); ECO passes open |
 | LVS, the kit's DRC deck, antennas | clean, none | clean, none (r32) | open |
 | Utilization | about 43% base, 46% revision | 27.6% (r32), open | 31.4% placed (r32), open |
 | Die area (goal) | 2,990,000 um2 | 3,531,064 um2 (r32), open | the base's outline, open |
