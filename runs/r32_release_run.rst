@@ -84,3 +84,19 @@ count was 68,775, 52,392, 49,815, 20,181, 9,661, 6,382, 4,296, 3,318, 2,733,
 1,869, 885, 657, 529, 463 and 361 at iterations 0 to 14, against the base's
 49,027, 35,659, 33,219, 8,440 and so on to 154. The first ECO pass started at
 12:58:11.
+
+The 361 markers after detailed routing were 168 metal spacing, 128 shorts
+and 65 non-sufficient metal overlaps, 184 of them on met1 and 115 on met4.
+Most stand at two corners of the centre slot, 64 within (1,100, 1,100) to
+(1,200, 1,200) um at the north-west corner of u_coef_ram1 and 63 within
+(500, 600) to (600, 700) um at the south-east corner of u_coef_ram0, and the
+rest mostly on met4 at the edges of the turned output macros, as in the base.
+The stock final report's congestion picture, reduced here as
+r32_bandpower_route_congestion.png, shows the south inner channel and the
+south-west quarter of the slot as the most crowded, where the unit sits
+beside the registers and the coefficient store.
+
+The first ECO pass routes again 192 nets with markers and 788 nets with a pin
+within 5 um of one, 1,616 nets in all with those of its 222 changed cells
+(base: 453). Its router began at 48,179 violations and was at 26,568 after
+its third iteration (base: 3,137, then 797).
