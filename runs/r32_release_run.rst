@@ -100,3 +100,52 @@ The first ECO pass routes again 192 nets with markers and 788 nets with a pin
 within 5 um of one, 1,616 nets in all with those of its 222 changed cells
 (base: 453). Its router began at 48,179 violations and was at 26,568 after
 its third iteration (base: 3,137, then 797).
+
+Sign-off of the revision before its ECO passes
+==============================================
+
+To measure the revision's routed layout while its ECO passes ran, sign-off
+ran on its final database before the ECO (`signoff run
+signoff/fcf_bandpower.toml -j 8 -D results=.../base`, in the run's folder,
+13:42 to 14:07). Verdict: SIGNOFF FAIL, 22 checks passed. Those that failed
+are listed below by class.
+
+==========  ==================================================================
+Check       Finding
+==========  ==================================================================
+routing     338 violations in sign-off's run of the router's checker (metal
+            spacing, shorts, non-sufficient metal), as after detailed routing
+drc, lvs    the kit's deck found 6 of 9 rule groups violated; LVS passed 10 of
+            11 items (the shorts)
+antenna     nets over the ratio (no antenna round has run yet)
+slack       setup at ss in func -0.106 ns; every other mode and corner met
+electrical  160 pins over the slew limit at ss (antenna diodes, 2.102 ns
+            worst) and 41 over load at ss; 8 macro outputs over their load at
+            tt and 5 at ff (u_in_ram1 dout0[18] 60.5 fF against 27.6 fF)
+sdc         irq had no port budget in the revision's sign-off configuration
+            (the SDC gives it [0, 20] ns, as the APB outputs); the entry was
+            added after this run, and sdc then passed on the same layout
+record      runs/signoff.csv has no row for the revision yet
+goals       open: the die area (pending)
+==========  ==================================================================
+
+Passed: lock, design, bench (12 runs), coverage (99.59%, 99.23%), mutants
+(28 of 30, 18 of 20), gatesim on both netlists, size, equiv (5,297 registers),
+rtl, structure, crossings (10 entries), frozen (pins, pin order and outline
+unchanged from the base), placement, macros, grid, corners, parasitics,
+clocks (clock-pin slew 121.7 ps at tt, port skew within bounds), constrained,
+exceptions, power (144.2 mW) and ir (0.057%).
+
+The figures before the ECO passes are listed below.
+
+==================================  ==========================================
+Figure                              Value
+==================================  ==========================================
+setup at ss, func and shift         -0.106 ns, +0.962 ns
+setup at tt and ff, func            +3.035 ns, +3.736 ns
+hold at ff, ss and tt               +0.007 ns, +0.135 ns, +0.022 ns
+clk mean register arrival           ss 2.837, tt 1.563, ff 1.018 ns
+pclk mean register arrival          ss 2.387, tt 1.318, ff 0.862 ns
+registers, placed cells             5,297, 58,296
+cell area                           0.451 mm2 (base 0.393)
+==================================  ==========================================

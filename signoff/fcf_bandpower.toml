@@ -45,6 +45,13 @@ modes     = ["func"]
 input_ns  = [0.0, 4.7]
 output_ns = [0.0, 5.3]
 
+# irq leaves a pclk flip-flop in the revision and takes the APB outputs'
+# budget, which the SDC gives it
+[[timing.port]]
+name      = "irq"
+modes     = ["func"]
+output_ns = [0.0, 20.0]
+
 # Shift mode holds every port to the stream budgets or wider
 [[timing.port]]
 name      = "*"

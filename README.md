@@ -106,7 +106,7 @@ It runs the model's self-check, the four-state check, the lock, design,
 bench, coverage and mutant checks, the band-power revision's bench, the base
 flow through placement with the early sign-off run, the floorplan and macro
 reset checks, and the band-power revision's synthesis and placement with its
-floorplan check (about 11 minutes at FLOW_CORES=2).
+floorplan check (11 to 13 minutes at FLOW_CORES=2 to 4 on this machine).
 
 `make signoff` builds both revisions to GDS side by side (FLOW_CORES threads
 for the base, BANDPOWER_CORES for the revision), writes each one's hand-off
