@@ -115,10 +115,13 @@ Check       Finding
 ==========  ==================================================================
 routing     338 violations in sign-off's run of the router's checker (metal
             spacing, shorts, non-sufficient metal), as after detailed routing
-drc, lvs    the kit's deck found 6 of 9 rule groups violated; LVS passed 10 of
-            11 items (the shorts)
-antenna     nets over the ratio (no antenna round has run yet)
-slack       setup at ss in func -0.106 ns; every other mode and corner met
+drc, lvs    the kit's deck found m1.1, m1.2 (50), m1.7, m2.2 (8), m4.1 (130,
+            at the turned output macros' edges) and m4.2; LVS found 22 shorts
+            (supply and signal at the slot corners)
+antenna     190 nets over the ratio (no antenna round has run yet)
+slack       setup at ss in func -0.106 ns, 4 of 11,814 endpoints, worst
+            u_band_power/tap_part[70] to lane_sum[6] (the squares' adder
+            tree); every other mode and corner met
 electrical  160 pins over the slew limit at ss (antenna diodes, 2.102 ns
             worst) and 41 over load at ss; 8 macro outputs over their load at
             tt and 5 at ff (u_in_ram1 dout0[18] 60.5 fF against 27.6 fF)
