@@ -22,9 +22,12 @@ review, fcf integration notes), the run records in runs/.
 Release 1.0 is not made yet. Its run, r32, is a `make signoff` of both
 revisions from an empty work folder at commit 4b598dd (8 threads for the
 base, 7 for the revision). The base is built and signed off in it (SIGNOFF
-OPEN, only the die area goal open). The revision's layout had passed
-detailed routing when this README was written, and its ECO passes, views
-and sign-off were still running.
+OPEN, only the die area goal open). The revision's detailed route took
+2 h 13 min and ended at 361 markers. A sign-off of that layout before its ECO
+passes failed on routing, DRC, LVS, antennas, one setup path and electrical
+limits, which the ECO passes repair in the base, and the first of them was
+still running when this README was written. Since 4b598dd the revision's
+sign-off configuration gives irq its port budget (commit 9a7db72).
 
 ## Targets and results
 
@@ -42,19 +45,19 @@ are estimates.
 | Standard cells | about 36,000 | 43,907 (r32) | 50,529 (r27, r32); unit 5,374 against an estimate of 3,000 |
 | Coverage, lines and branches | 90% | 99.5%, 99.1% (r32) | 99.59%, 99.23% (bandpower-function) |
 | Mutants caught | 85%, 70% | 27 of 30, 18 of 20 (r32) | 28 of 30, 18 of 20 (bandpower-function) |
-| Setup at ss, routed (sign-off) | 0 ns | +0.267 ns func, +1.086 ns shift (r32) | +0.076 ns at global route (r31, r32); routed: open |
-| Hold at ff, routed (sign-off) | 0 ns | +0.050 ns (r32) | +0.059 ns at global route (r31, r32); routed: open |
-| Insertion delay of clk at ss | 3.5 ns | 2.993 ns (mean 2.696; tt 1.676, ff 1.094) (r32) | 2.940 ns at global route (r31); routed: open |
-| Clock-pin slew at tt | 150 ps | 112 ps (r32) | open |
+| Setup at ss, routed (sign-off) | 0 ns | +0.267 ns func, +1.086 ns shift (r32) | before the ECO passes -0.106 ns func (4 endpoints in the unit), +0.962 ns shift (r32), open |
+| Hold at ff, routed (sign-off) | 0 ns | +0.050 ns (r32) | before the ECO passes +0.007 ns (r32) |
+| Insertion delay of clk at ss | 3.5 ns | 2.993 ns (mean 2.696; tt 1.676, ff 1.094) (r32) | 2.940 ns at global route (r31); mean 2.837 ns routed before the ECO (r32); own check open |
+| Clock-pin slew at tt | 150 ps | 112 ps (r32) | 121.7 ps before the ECO passes (r32) |
 | Global route overflow | none | none (r32) | none (r31, r32) |
 | Detailed route | clean | clean; 154 markers before the ECO (r32) | 361 markers before the ECO (r32); ECO passes open |
-| LVS, the kit's DRC deck, antennas | clean, none | clean, none (r32) | open |
+| LVS, the kit's DRC deck, antennas | clean, none | clean, none (r32) | before the ECO passes 22 shorts, deck violations, 190 antenna nets (r32), open |
 | Utilization | about 43% base, 46% revision | 27.6% (r32), open | 31.4% placed (r32), open |
 | Die area (goal) | 2,990,000 um2 | 3,531,064 um2 (r32), open | the base's outline, open |
 | Outline aspect, pins by side | about 1.3:1; west, east, south | 1.30; 34, 36, 104, none north (r32) | the base's (frozen check, r32 placed database) |
-| Static IR drop per rail | 3% | 0.057% (estimate, r32) | open |
-| Power at the workload | none | 142 mW (estimate, r32) | open |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 passed, only the die area goal open (r32) | open |
+| Static IR drop per rail | 3% | 0.057% (estimate, r32) | 0.057% before the ECO passes (estimate, r32) |
+| Power at the workload | none | 142 mW (estimate, r32) | 144 mW before the ECO passes (estimate, r32) |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 passed, only the die area goal open (r32) | SIGNOFF FAIL before the ECO passes, 22 passed (r32); open |
 
 The base's layout took 2 h 3 min at 8 threads in r32 and its sign-off and
 own checks 15 min. The run records give every stage.
