@@ -20,16 +20,13 @@ include $(dir $(DESIGN_CONFIG))config.mk
 # rows the estimate came to no overflow at 0.60 (run r30), and with none at
 # all to 26, at the south mouth of the gap beside the pins (run r30).
 #
-# At 0.60 (run r32) detailed routing took 2 h 13 min at 7 threads, with most
-# markers at the south-east corner of u_coef_ram0, in the south inner channel
-# and at the north inner channel beside u_coef_ram1, where placed cells
-# stood up to 88% dense in 25 um squares. Below that, global routing no
-# longer fits: at 0.55 it ended with 138 overflows, nearly all at the gcells
-# that straddle the south banks' upper edge (vertical capacity 0 to 2), at
-# 0.50 with 2,172, and 0.60 with a cell padding of one site with 196 (run
-# r33). At 0.58 it has none, and the router's count at its fourth iteration
-# fell from 20,181 to 11,018 and at its eleventh from 885 to 667 (run r33).
-export PLACE_DENSITY     = 0.58
+# Lower densities were tried again in run r33. At 0.55 global routing ended
+# with 138 overflows, nearly all at the gcells that straddle the south banks'
+# upper edge (vertical capacity 0 to 2), at 0.50 with 2,172, and at 0.60
+# with a cell padding of one site with 196. At 0.58 it had none, but
+# detailed routing went as at 0.60 (20,328 markers at the fourth iteration
+# against r32's 20,181, 667 at the thirteenth against 529), so 0.60 stays.
+export PLACE_DENSITY     = 0.60
 export FCF_GAP_BLOCKAGES = south
 
 # In that placement the south outer channel between the APB read-data pins
@@ -51,7 +48,9 @@ export FCF_EXTRA_BLOCKAGES = 850 5.44 1250 54
 # extraction of the crowded channels reads slower than the stage's estimate:
 # r32's first ECO pass found 198 slew and 37 capacitance misses at 20% and
 # resized 172 cells there, which took its router from 361 markers to
-# 46,431 (run r33). fcf_route_post.tcl repairs again after the diodes at this
-# margin, ahead of detailed routing (283 slew and 63 capacitance misses at
-# 35% on r33's trial at 0.58).
+# 48,179 at its first iteration (46,431 when only the marked nets' wires
+# went); without that repair the same pass began at 2,671 (run r33). fcf_route_post.tcl therefore repairs again after the
+# diodes at this margin, ahead of detailed routing. On r32's global route
+# result the stage's estimate finds 32 slew and 42 capacitance misses at 20%
+# and 309 and 82 at 35% (run r33).
 export FCF_POST_ANTENNA_MARGIN = 35

@@ -25,12 +25,13 @@ check_antennas -report_file [file join $::env(REPORTS_DIR) fcf_grt_antennas.log]
 # The diodes come after the stage's own repair, and they load their nets.
 # With FCF_POST_ANTENNA_MARGIN (percent, unset by default), repair_design
 # runs again here at that slew and capacitance margin, ahead of detailed
-# routing. On the band-power revision at density 0.58 the stage's result
-# still held 31 slew and 38 capacitance misses at the flow's margin of 20%,
-# and 283 and 63 at 35% (trial r33 c). The first ECO pass of run r32, with
+# routing. On the band-power revision's result of run r32 the stage's
+# estimate still finds 32 slew and 42 capacitance misses at the flow's margin
+# of 20%, and 309 and 82 at 35% (run r33). The first ECO pass of run r32, with
 # sign-off's extraction at 20%, found 198 and 37, and its 172 resized cells
 # in the crowded south inner channel, moved by up to 114 um, took its router
-# from 361 markers to 46,431 at its first iteration (trial r33 b).
+# from 361 markers to 48,179 at its first iteration; without that repair
+# the same pass began at 2,671 (run r33).
 global_route -start_incremental
 if {[env_var_exists_and_non_empty FCF_POST_ANTENNA_MARGIN]} {
     set margin $::env(FCF_POST_ANTENNA_MARGIN)
