@@ -19,8 +19,9 @@ The base is not signed off, because its die is larger than the
 specification's goal for the outline (section 7) and its utilization is
 below the target. Its layout has no antenna net and no pin over a slew, load
 or fanout limit, and route, DRC deck and LVS are clean. The band-power
-revision is placed and globally routed, and run r32 was still building its
-routed layout and views when this was written (section 8).
+revision is placed and globally routed. Run r32 routed it in detail but
+did not finish its ECO passes, and its routed layout and views are not built
+yet (section 8).
 
 2 Clocks and resets
 ===================
@@ -266,8 +267,7 @@ LVS of run r29 treat the macros as black boxes, which the kit provides.
 
 ``make views REVISION=bandpower`` writes the band-power revision's views,
 with the same names, into build/views_bandpower/, and ``make signoff`` builds
-them. Run r32 was still building them when this was written (specification,
-section 12). The revision's pins and outline are frozen to the base's, and
+them. They are not built yet (specification, section 12). The revision's pins and outline are frozen to the base's, and
 sign-off's frozen check compares them with the base's final layout, so the
 chip level can plan it from the base's LEF abstract. None of the base's
 timing, insertion delay, scan or power figures applies to it. At global

@@ -462,6 +462,19 @@ to 45% (the base 19%), and global routing after the clock tree overflowed
 there and detoured a clock leaf to 6.6 ns. With the blockage it has no
 overflow (run r31).
 
+At 0.60 the revision's cells stand up to 88% dense in 25 um squares at the
+south-east corner of u_coef_ram0, in the south inner channel and in the
+north inner channel beside u_coef_ram1, and its detailed route took 2 h
+13 min at 7 threads (run r32). Lower densities do not fit global routing:
+0.55 overflowed at the gcells that straddle the south banks' upper edge, and
+0.58, which fitted, routed no faster (run r33). Sign-off's extraction of
+those channels reads slower than the global route estimate, and the antenna
+diodes load their nets after the global route stage's repair, so the first
+ECO pass of r32 resized 172 cells there, legalization moved some of them by
+up to 114 um, and its router began at 48,179 markers against the base's
+3,137. The revision therefore repairs slew and load once more after the
+diodes, at a 35% margin, ahead of detailed routing (run r33).
+
 9 Power and clock
 =================
 
@@ -1050,8 +1063,12 @@ The band-power revision's RTL and bench exist as patches and pass the bench,
 coverage and mutant checks. Its flow (REVISION=bandpower) places it with the
 settings of section 8.3 and routes it globally with no overflow, setup and
 hold met and the latest clk arrival at 2.940 ns at ss (runs r30 and r31).
-Its routed layout, hand-off views and sign-off were being built by run r32
-when this was written, and it is not signed off.
+Run r32 routed it in detail (361 markers) but did not finish its ECO
+passes, which began at 48,179 router markers. Run r33 traced that start to
+the pass's repair of cells in the crowded south inner channel, and the
+revision now repairs those nets before detailed routing (section 8.3). Its
+routed layout through the ECO passes, hand-off views and sign-off are not
+built yet, and it is not signed off.
 
 The outline of the specification's goal (die area at most 2,990,000 um2) did
 not fit the global route estimate in three arrangements (runs r09, r24 and

@@ -32,10 +32,16 @@ check_antennas -report_file [file join $::env(REPORTS_DIR) fcf_grt_antennas.log]
 # in the crowded south inner channel, moved by up to 114 um, took its router
 # from 361 markers to 48,179 at its first iteration; without that repair
 # the same pass began at 2,671 (run r33).
-global_route -start_incremental
-if {[env_var_exists_and_non_empty FCF_POST_ANTENNA_MARGIN]} {
+# The order is the stock stage's: the repair on the estimate, then the
+# legalization of its cells between the incremental route's two calls.
+set post_antenna_repair [env_var_exists_and_non_empty FCF_POST_ANTENNA_MARGIN]
+if {$post_antenna_repair} {
     set margin $::env(FCF_POST_ANTENNA_MARGIN)
-    repair_design -slew_margin $margin -cap_margin $margin -match_cell_footprint
+    estimate_parasitics -global_routing
+    repair_design -verbose -slew_margin $margin -cap_margin $margin
+}
+global_route -start_incremental
+if {$post_antenna_repair} {
     detailed_placement
     check_placement -verbose
 }

@@ -25,9 +25,13 @@ base, 7 for the revision). The base is built and signed off in it (SIGNOFF
 OPEN, only the die area goal open). The revision's detailed route took
 2 h 13 min and ended at 361 markers. A sign-off of that layout before its ECO
 passes failed on routing, DRC, LVS, antennas, one setup path and electrical
-limits, which the ECO passes repair in the base, and the first of them was
-still running when this README was written. Since 4b598dd the revision's
-sign-off configuration gives irq its port budget (commit 9a7db72).
+limits, which the ECO passes repair in the base. The first of them began at
+48,179 router markers and had not finished when r32 was stopped. Run r33
+traced that to the pass's repair of cells in the crowded south inner
+channel and found no density that routes faster and still fits global
+routing. Since commit dc19075 the revision repairs those nets at a 35%
+margin before detailed routing. Since 4b598dd the revision's sign-off
+configuration gives irq its port budget (commit 9a7db72).
 
 ## Targets and results
 
@@ -87,9 +91,9 @@ Open, each listed with its figure in signoff/pending:
   overflow of 36,677; the band-power netlist 49,664 there).
 - POINTS_PER_CYCLE values 2 and 3 (not built).
 
-Not done yet: the band-power revision's routed layout through the ECO passes,
-its hand-off views and its sign-off, which run r32 was still building, and
-release 1.0.
+Not done yet: the band-power revision's routed layout through the ECO passes
+(r32 stopped in the first, and its flow changed since, commit dc19075), its
+hand-off views and its sign-off, and release 1.0.
 
 ## Tools
 
