@@ -472,8 +472,9 @@ those channels reads slower than the global route estimate, and the antenna
 diodes load their nets after the global route stage's repair, so the first
 ECO pass of r32 resized 172 cells there, legalization moved some of them by
 up to 114 um, and its router began at 48,179 markers against the base's
-3,137. The revision therefore repairs slew and load once more after the
-diodes, at a 35% margin, ahead of detailed routing (run r33).
+3,137. The revision's global route stage therefore repairs slew and load at a 35%
+margin (the base 20%), ahead of detailed routing, and its ECO passes keep
+20% (run r33).
 
 9 Power and clock
 =================

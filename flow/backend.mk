@@ -30,6 +30,7 @@ BACKEND_CTS_INPUTS = $(BACKEND_COMMON_INPUTS) \
 
 BACKEND_GRT_INPUTS = $(BACKEND_COMMON_INPUTS) \
 	$(FLOW_ROOT)/flow/fcf_route_pre.tcl \
+	$(FLOW_ROOT)/flow/fcf_grt_pre.tcl \
 	$(FLOW_ROOT)/flow/fcf_route_post.tcl
 
 BACKEND_ROUTE_INPUTS = $(BACKEND_COMMON_INPUTS)

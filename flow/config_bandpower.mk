@@ -41,16 +41,21 @@ export FCF_GAP_BLOCKAGES = south
 export FCF_EXTRA_BLOCKAGES = 850 5.44 1250 54
 
 # ------------------------------------------------------------------------------
-# Repair after the antenna diodes
+# Repair margin of the global route stage
 # ------------------------------------------------------------------------------
 
-# The global route stage's diodes load nets after its repair, and sign-off's
-# extraction of the crowded channels reads slower than the stage's estimate:
-# r32's first ECO pass found 198 slew and 37 capacitance misses at 20% and
-# resized 172 cells there, which took its router from 361 markers to
-# 48,179 at its first iteration (46,431 when only the marked nets' wires
-# went); without that repair the same pass began at 2,671 (run r33). fcf_route_post.tcl therefore repairs again after the
-# diodes at this margin, ahead of detailed routing. On r32's global route
-# result the stage's estimate finds 32 slew and 42 capacitance misses at 20%
-# and 309 and 82 at 35% (run r33).
-export FCF_POST_ANTENNA_MARGIN = 35
+# Sign-off's extraction of the crowded channels reads slower than the global
+# route estimate: r32's first ECO pass found 198 slew and 37 capacitance
+# misses at the flow's 20% and resized 172 cells in the south inner channel,
+# which legalization moved by up to 114 um and which took its router from
+# 361 markers to 48,179 at its first iteration; without that repair the same
+# pass began at 2,671 (run r33). The global route stage's repair therefore
+# works at 35% in the revision (fcf_grt_pre.tcl), ahead of detailed routing.
+# On r32's clock tree it then found 490 slew and 117 capacitance misses,
+# resized 445 cells and added 284 buffers, and the stage ended with no
+# overflow, setup +0.085 ns, hold +0.059 ns and the latest clk arrival at
+# 2.940 ns (trial g35 of run r33; r32 at 20%: +0.076 ns, +0.059 ns and
+# 2.940 ns). A second repair at the end of the stage instead, after its
+# repair of timing, left setup at -1.102 ns (run r33).
+export PRE_GLOBAL_ROUTE_TCL  = $(FCF_FLOW)/fcf_grt_pre.tcl
+export FCF_GRT_REPAIR_MARGIN = 35

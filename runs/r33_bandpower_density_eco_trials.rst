@@ -128,19 +128,32 @@ x5     sequential cells barred from resizing                  198      675    23
 Change
 ======
 
-fcf_route_post.tcl runs repair_design again after the antenna repair of the
-global route stage, at FCF_POST_ANTENNA_MARGIN percent, then legalizes and
-routes the changed nets, ahead of detailed routing. The base leaves it
-unset, so its flow is unchanged; the revision sets 35 (flow/config_bandpower.mk).
-Its first version stopped the global route stage with ``[ERROR EST-0104]
-inconsistent parasitics state``, since repair_design ran without a fresh
-estimate after the antenna repair. It now estimates first and follows the
-stock stage's order (the repair, then the legalization between the
-incremental route's two calls). Whether this shortens the revision's ECO
-passes is not yet measured: the revision's layout with it (make layout
-REVISION=bandpower at 7 threads) was started again at 18:11 and had not
-reached its ECO passes when this record was written. Its stages up to the
-clock tree equal r32's (the placed database is the same file).
+Three placements of a wider repair were run on the revision at density
+0.60 and commit 3fd418b's flow otherwise:
+
+- At the end of the global route stage, after the antenna repair
+  (fcf_route_post.tcl, 7 threads from synthesis): the stage stopped twice
+  with ``[ERROR EST-0104] inconsistent parasitics state``, with and without
+  a fresh estimate before the repair.
+- At the start of the stage's closing script, before the antenna repair
+  (7 threads): it found 299 slew and 78 capacitance misses at 35%, resized
+  267 cells and added 150 buffers, global routing had no overflow, but
+  setup at ss fell to -1.102 ns, because the stage's repair of timing had
+  already run. The run was stopped in detailed routing.
+- Trial g35, the stage's own repair at 35% (SLEW_MARGIN and CAP_MARGIN on
+  the command line, the global route stage alone on r32's clock tree
+  database, 4 threads): 490 slew and 117 capacitance misses, 445 cells
+  resized, 284 buffers in 219 nets; no overflow, setup +0.085 ns, hold
+  +0.059 ns, latest clk arrival 2.940 ns at ss (r32 at 20%: 190 and 58
+  misses, +0.076 ns, +0.059 ns, 2.940 ns).
+
+The revision now works at g35's setting: its global route hook
+(fcf_grt_pre.tcl) sets the stage's SLEW_MARGIN and CAP_MARGIN to
+FCF_GRT_REPAIR_MARGIN (35 in flow/config_bandpower.mk). The base does not
+use that hook, and the ECO passes keep 20%. Whether this shortens the
+revision's ECO passes is not yet measured: its layout with it (make layout
+REVISION=bandpower at 7 threads) was started at 18:52 and had not reached
+its ECO passes when this record was written.
 
 Not tried
 =========
@@ -151,5 +164,5 @@ Not tried
 - The trials' scratch copy of fcf_eco.tcl and their analysis scripts are not
   part of the repository.
 - Trial c's configuration file changed under it at 17:50 (the revision's
-  settings file gained FCF_POST_ANTENNA_MARGIN), after its global route
+  settings file gained the repair margin), after its global route
   stage had run; its detailed route does not read that setting.

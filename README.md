@@ -29,8 +29,8 @@ limits, which the ECO passes repair in the base. The first of them began at
 48,179 router markers and had not finished when r32 was stopped. Run r33
 traced that to the pass's repair of cells in the crowded south inner
 channel and found no density that routes faster and still fits global
-routing. Since commit dc19075 the revision repairs those nets at a 35%
-margin before detailed routing. Since 4b598dd the revision's sign-off
+routing. Since run r33 the revision's global route stage repairs slew and
+load at a 35% margin, ahead of detailed routing. Since 4b598dd the revision's sign-off
 configuration gives irq its port budget (commit 9a7db72).
 
 ## Targets and results
@@ -92,7 +92,7 @@ Open, each listed with its figure in signoff/pending:
 - POINTS_PER_CYCLE values 2 and 3 (not built).
 
 Not done yet: the band-power revision's routed layout through the ECO passes
-(r32 stopped in the first, and its flow changed since, commit dc19075), its
+(r32 stopped in the first, and its flow changed since, run r33), its
 hand-off views and its sign-off, and release 1.0.
 
 ## Tools
