@@ -1054,6 +1054,16 @@ watch the gated clock inside the design, which the sign-off rules for the
 bench do not allow, and the gate-level runs have no RTL names. The saving is
 therefore seen only in the power figure of the workload run.
 
+The band-power revision's draw differs, since the unit adds code. Its bench
+catches 28 and 18 of the draws, the check sets three aside by its rule for
+RAM and scan pins and proves one equivalent itself (make bandpower-function,
+on the revision's present patch). Its four survivors are the same changes as
+above at the same lines: its 26 is 24, its 98 is 96, its 91 is 91 and its 27
+is 25. The revision adds only outputs to the sequencer and the engine (the
+block end and the tap), reads channel_found outside region_next alone, and
+leaves active_count and the twiddle multipliers as they are, so each proof
+above holds for it.
+
 12 Open items
 =============
 

@@ -74,7 +74,8 @@ Closed: specification and interface of both revisions, the design reviews,
 the bit-exact reference model and vectors, the base RTL, the self-checking
 testbench (12 runs pass on the RTL and in gate-level simulation on both
 netlists, the five surviving mutants proved equivalent in the specification,
-section 11), constraints by mode, the flow from synthesis to GDS with its
+section 11, where the band-power revision's four are shown to be the same
+changes), constraints by mode, the flow from synthesis to GDS with its
 three ECO passes and antenna rounds, built from an empty folder in one
 `make signoff` (r32), the scan chains (shift simulation passes), the clock
 tree within the insertion cap at every corner and within the clock-pin slew
