@@ -155,6 +155,18 @@ revision's ECO passes is not yet measured: its layout with it (make layout
 REVISION=bandpower at 7 threads) was started at 18:52 and had not reached
 its ECO passes when this record was written.
 
+Global route reserve
+====================
+
+Trial adj ran the global route stage on the revision's clock tree database
+of the run above (the same as r32's) with the global router keeping back
+40% of met1 and 30% of met2 (the flow's 20% and 15%), so that more of the
+channels' met1 and met2 stays free for pin access, in a copy of the flow at
+8 threads. It ended with 232 overflows (met3 114, met2 66, met4 37, met1
+15), 118 gcells in the report, the largest groups in the south inner
+channel and along the lower edge of u_coef_ram0, and the stage stopped with
+GRT-0116. The flow keeps its reserve.
+
 Not tried
 =========
 

@@ -30,8 +30,10 @@ limits, which the ECO passes repair in the base. The first of them began at
 traced that to the pass's repair of cells in the crowded south inner
 channel and found no density that routes faster and still fits global
 routing. Since run r33 the revision's global route stage repairs slew and
-load at a 35% margin, ahead of detailed routing. Since 4b598dd the revision's sign-off
-configuration gives irq its port budget (commit 9a7db72).
+load at a 35% margin, ahead of detailed routing (commit 812ddc0), and a
+layout of the revision with it was in detailed routing when this README was
+written. Since 4b598dd the revision's sign-off configuration gives irq its
+port budget (commit 9a7db72).
 
 ## Targets and results
 
@@ -46,7 +48,7 @@ are estimates.
 |---|---|---|---|
 | Cycles per block, four channels | 1,536 | 1,475 (bench) | 1,475 (bench) |
 | Last input to channel 0 output | 640 cycles | 547 (bench) | 547 (bench) |
-| Standard cells | about 36,000 | 43,907 (r32) | 50,529 (r27, r32); unit 5,374 against an estimate of 3,000 |
+| Standard cells | about 36,000 | 43,907 (r32) | 50,529 (r27, r32); unit 5,374 cells and 32,534 um2 synthesized, against an estimate of 3,000 cells |
 | Coverage, lines and branches | 90% | 99.5%, 99.1% (r32) | 99.59%, 99.23% (bandpower-function) |
 | Mutants caught | 85%, 70% | 27 of 30, 18 of 20 (r32) | 28 of 30, 18 of 20 (bandpower-function) |
 | Setup at ss, routed (sign-off) | 0 ns | +0.267 ns func, +1.086 ns shift (r32) | before the ECO passes -0.106 ns func (4 endpoints in the unit), +0.962 ns shift (r32), open |
