@@ -153,7 +153,10 @@ FCF_GRT_REPAIR_MARGIN (35 in flow/config_bandpower.mk). The base does not
 use that hook, and the ECO passes keep 20%. Whether this shortens the
 revision's ECO passes is not yet measured: its layout with it (make layout
 REVISION=bandpower at 7 threads) was started at 18:52 and had not reached
-its ECO passes when this record was written.
+its ECO passes when this record was written. Its placed and clock tree
+databases are r32's files, its global route stage gave g35's figures, and
+its router stood at 69,819, 52,721, 49,075 and 21,413 markers after its
+first four iterations (r32: 68,775, 52,392, 49,815 and 20,181) at 19:42.
 
 Global route reserve
 ====================
