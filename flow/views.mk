@@ -19,6 +19,7 @@ VIEWS_OPENROAD = FCF_VIEW_DIR=$(VIEWS_DIR) FCF_VIEW_DB=$(VIEWS_DB) FCF_VIEWS=$(V
 	openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit $(VIEWS_ROOT)/flow/fcf_views.tcl
 
 VIEWS_FILES = $(VIEWS_DIR)/fcf.gds \
+	$(VIEWS_DIR)/fcf_layout.png \
 	$(VIEWS_DIR)/fcf.lef \
 	$(VIEWS_DIR)/fcf.v \
 	$(VIEWS_DIR)/fcf_power.v \
@@ -57,6 +58,10 @@ $(VIEWS_DIR)/fcf.lef $(VIEWS_DIR)/fcf.v $(VIEWS_DIR)/fcf_power.v &: $(VIEWS_DB) 
 	@mkdir -p $(VIEWS_DIR)
 	FCF_VIEW_STEP=abstract $(VIEWS_OPENROAD) > $(VIEWS_DIR)/abstract.log 2>&1 || \
 		{ tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+
+# Picture of the layout for the README, 600 px wide (routing layers only)
+$(VIEWS_DIR)/fcf_layout.png: $(VIEWS_DIR)/fcf.gds $(VIEWS_ROOT)/flow/fcf_gds_image.py
+	klayout -zz -r $(VIEWS_ROOT)/flow/fcf_gds_image.py -rd gds=$< -rd png=$@ -rd width=600
 
 # ------------------------------------------------------------------------------
 # Parasitics and constraints by corner
