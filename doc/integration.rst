@@ -13,15 +13,16 @@ document (fcf interface). This note gives what the chip level must provide
 and what it receives. Figures come from run r32, a ``make signoff`` of both
 revisions from an empty work folder at commit 4b598dd, and the base's
 hand-off views come from its layout. Every figure of the base there equals
-that of run r29, which the earlier version of this note gave.
+that of run r29, which the earlier version of this note gave, and run r34
+(commit 586a39f) rebuilt the same final database of the base.
 
 The base is not signed off, because its die is larger than the
 specification's goal for the outline (section 7) and its utilization is
 below the target. Its layout has no antenna net and no pin over a slew, load
 or fanout limit, and route, DRC deck and LVS are clean. The band-power
-revision is placed and globally routed. Run r32 routed it in detail but
-did not finish its ECO passes, and its routed layout and views are not built
-yet (section 8).
+revision is placed and globally routed. Runs r32 and r34 routed it in
+detail, but its ECO passes left hundreds of router markers, and its routed
+layout and views are not built yet (section 8).
 
 2 Clocks and resets
 ===================

@@ -10,63 +10,74 @@ It comes in two revisions with the same outline and pins: the base, and the
 band-power revision, which adds per-channel band power with a threshold
 interrupt.
 
-| Base (run r32) | Band-power revision (run r30) |
+| Base, final layout (run r34) | Band-power revision, after its first ECO pass (run r34) |
 |---|---|
-| ![Placed base](runs/fcf_place.png) | ![Placed band-power revision](runs/r30_bandpower_place.png) |
+| ![Base layout](runs/r34_base_layout.png) | ![Band-power revision layout](runs/r34_bandpower_layout_eco_a.png) |
 
-The specification is in doc/ (fcf specification, fcf interface, fcf design
+The pictures show met1 to met5 of each GDS (flow/fcf_gds_image.py). The
+specification is in doc/ (fcf specification, fcf interface, fcf design
 review, fcf integration notes), the run records in runs/.
 
 ## Release
 
-Release 1.0 is not made yet. Its run, r32, is a `make signoff` of both
-revisions from an empty work folder at commit 4b598dd (8 threads for the
-base, 7 for the revision). The base is built and signed off in it (SIGNOFF
-OPEN, only the die area goal open). The revision's detailed route took
-2 h 13 min and ended at 361 markers. A sign-off of that layout before its ECO
-passes failed on routing, DRC, LVS, antennas, one setup path and electrical
-limits, which the ECO passes repair in the base. The first of them began at
-48,179 router markers and had not finished when r32 was stopped. Run r33
-traced that to the pass's repair of cells in the crowded south inner
-channel and found no density that routes faster and still fits global
-routing. Since run r33 the revision's global route stage repairs slew and
-load at a 35% margin, ahead of detailed routing (commit 812ddc0), and a
-layout of the revision with it was in detailed routing when this README was
-written. Since 4b598dd the revision's sign-off configuration gives irq its
-port budget (commit 9a7db72).
+Release 1.0 is not made yet. Its run, r34, is a `make signoff` of both
+revisions from a clean checkout of commit 586a39f with an empty work folder
+(8 threads for the base, 7 for the revision), started at 20:08 UTC; its
+record (runs/r34_release_run.rst) was written while the revision was in its
+second ECO pass. The base was rebuilt exactly (its final database equals
+run r32's) in 1 h 37 min, and its sign-off, run on that folder ahead of the
+release's own, is SIGNOFF OPEN with only the die area goal open. The
+revision's detailed route took 2 h 3 min and ended at 571 markers; its first
+ECO pass began at 23,310 router markers (48,179 in r32) and left 408, and
+each pass takes 1 to 2 hours, so the revision is not expected to be clean
+at the end of r34. A trial that routes again only the marked nets began at
+4,986 and left 279 of those 408 (r34, trial t2).
 
 ## Targets and results
 
-Base figures come from run r32 at commit 4b598dd, and every sign-off figure
-equals run r29's, whose layout was the same. Band-power figures come from
-runs r30 and r31 (placement and global route) and r32, at the commits named.
-Bench figures come from `signoff run ... --only bench,coverage,mutants`.
-Paths through the SRAMs rest on the typical view scaled to each corner and
-are estimates.
+Base figures come from run r34 at commit 586a39f (sign-off of the release
+folder's base; its layout equals r32's and r29's). Band-power figures come
+from runs r30 and r31 (placement and global route), r32 and r34, at the
+commits named there. Bench figures come from `signoff run ... --only
+bench,coverage,mutants`. Paths through the SRAMs rest on the typical view
+scaled to each corner and are estimates.
 
 | Target | Limit | Base | Band-power revision |
 |---|---|---|---|
 | Cycles per block, four channels | 1,536 | 1,475 (bench) | 1,475 (bench) |
 | Last input to channel 0 output | 640 cycles | 547 (bench) | 547 (bench) |
-| Standard cells | about 36,000 | 43,907 (r32) | 50,529 (r27, r32); unit 5,374 cells and 32,534 um2 synthesized, against an estimate of 3,000 cells |
-| Coverage, lines and branches | 90% | 99.5%, 99.1% (r32) | 99.59%, 99.23% (bandpower-function) |
-| Mutants caught | 85%, 70% | 27 of 30, 18 of 20 (r32) | 28 of 30, 18 of 20 (bandpower-function) |
-| Setup at ss, routed (sign-off) | 0 ns | +0.267 ns func, +1.086 ns shift (r32) | before the ECO passes -0.106 ns func (4 endpoints in the unit), +0.962 ns shift (r32), open |
-| Hold at ff, routed (sign-off) | 0 ns | +0.050 ns (r32) | before the ECO passes +0.007 ns (r32) |
-| Insertion delay of clk at ss | 3.5 ns | 2.993 ns (mean 2.696; tt 1.676, ff 1.094) (r32) | 2.940 ns at global route (r31); mean 2.837 ns routed before the ECO (r32); own check open |
+| Standard cells | about 36,000 | 43,907 (r34) | 50,529 (r27, r32); unit 5,374 cells and 32,534 um2 synthesized, against an estimate of 3,000 cells |
+| Coverage, lines and branches | 90% | 99.5%, 99.1% (r34) | 99.59%, 99.23% (bandpower-function) |
+| Mutants caught | 85%, 70% | 27 of 30, 18 of 20 (r34) | 28 of 30, 18 of 20 (bandpower-function) |
+| Setup at ss, routed (sign-off) | 0 ns | +0.267 ns func, +1.086 ns shift (r34) | after the first ECO pass -0.081 ns func (r34), open |
+| Hold at ff, routed (sign-off) | 0 ns | +0.050 ns (r34) | after the first ECO pass -0.029 ns, one endpoint (r34), open |
+| Insertion delay of clk at ss | 3.5 ns | 2.993 ns (own check, mean 2.696; tt 1.676, ff 1.094) (r32, whose layout r34 repeats) | 2.940 ns at global route (r31, r34); latest 3.211 ns, mean 2.966 ns after the first ECO pass (flow's figure, r34); own check open |
 | Clock-pin slew at tt | 150 ps | 112 ps (r32) | 121.7 ps before the ECO passes (r32) |
-| Global route overflow | none | none (r32) | none (r31, r32) |
-| Detailed route | clean | clean; 154 markers before the ECO (r32) | 361 markers before the ECO (r32); ECO passes open |
-| LVS, the kit's DRC deck, antennas | clean, none | clean, none (r32) | before the ECO passes 22 shorts, deck violations, 190 antenna nets (r32), open |
+| Global route overflow | none | none (r34) | none (r31, r32, r34) |
+| Detailed route | clean | clean (r34) | 571 markers after detailed routing, 408 after the first ECO pass (r34), open |
+| LVS, the kit's DRC deck, antennas | clean, none | clean, none (r34) | before the ECO passes 22 shorts, deck violations, 190 antenna nets (r32), open |
 | Utilization | about 43% base, 46% revision | 27.6% (r32), open | 31.4% placed (r32), open |
-| Die area (goal) | 2,990,000 um2 | 3,531,064 um2 (r32), open | the base's outline, open |
+| Die area (goal) | 2,990,000 um2 | 3,531,064 um2 (r34), open | the base's outline, open |
 | Outline aspect, pins by side | about 1.3:1; west, east, south | 1.30; 34, 36, 104, none north (r32) | the base's (frozen check, r32 placed database) |
-| Static IR drop per rail | 3% | 0.057% (estimate, r32) | 0.057% before the ECO passes (estimate, r32) |
-| Power at the workload | none | 142 mW (estimate, r32) | 144 mW before the ECO passes (estimate, r32) |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 passed, only the die area goal open (r32) | SIGNOFF FAIL before the ECO passes, 22 passed (r32); open |
+| Static IR drop per rail | 3% | 0.057% (estimate, r34) | 0.057% before the ECO passes (estimate, r32) |
+| Power at the workload | none | 142 mW (estimate, r34) | 144 mW before the ECO passes (estimate, r32) |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: only the die area goal open (r34) | SIGNOFF FAIL before the ECO passes, 22 passed (r32); open |
 
-The base's layout took 2 h 3 min at 8 threads in r32 and its sign-off and
-own checks 15 min. The run records give every stage.
+Base sign-off by mode and corner (r34, printed by scripts/signoff_table.py
+from the sign-off report):
+
+| Mode | Corner | Setup / hold (ns) |
+|---|---|---|
+| func | ss_100C_1v60 | +0.267 / +0.349 |
+| func | tt_025C_1v80 | +2.958 / +0.119 |
+| func | ff_n40C_1v95 | +3.841 / +0.050 |
+| shift | ss_100C_1v60 | +1.086 / +0.349 |
+| shift | tt_025C_1v80 | +5.126 / +0.119 |
+| shift | ff_n40C_1v95 | +7.003 / +0.050 |
+
+The base's layout took 1 h 37 min at 8 threads in r34 (views included) and
+its sign-off 11 min at 8 threads; r32's own checks took under 15 min. The
+run records give every stage.
 
 ## Status
 
@@ -79,9 +90,9 @@ netlists, the five surviving mutants proved equivalent in the specification,
 section 11, where the band-power revision's four are shown to be the same
 changes), constraints by mode, the flow from synthesis to GDS with its
 three ECO passes and antenna rounds, built from an empty folder in one
-`make signoff` (r32), the scan chains (shift simulation passes), the clock
+`make signoff` (r32, and again exactly in r34), the scan chains (shift simulation passes), the clock
 tree within the insertion cap at every corner and within the clock-pin slew
-limit, setup and hold at every mode and corner, and on the r32 layout a clean
+limit, setup and hold at every mode and corner, and on the r32 and r34 layout a clean
 detailed route, LVS and DRC deck, no antenna net and no pin over a slew, load
 or fanout limit. The band-power revision's RTL and bench pass the bench,
 coverage and mutant checks on their own configuration, and its flow targets
@@ -94,9 +105,10 @@ Open, each listed with its figure in signoff/pending:
   overflow of 36,677; the band-power netlist 49,664 there).
 - POINTS_PER_CYCLE values 2 and 3 (not built).
 
-Not done yet: the band-power revision's routed layout through the ECO passes
-(r32 stopped in the first, and its flow changed since, run r33), its
-hand-off views and its sign-off, and release 1.0.
+Not done yet: the band-power revision's clean route through the ECO passes
+(in r34 the detailed route and each ECO pass left 400 to 570 router
+markers), its hand-off views and
+its sign-off, and release 1.0.
 
 ## Tools
 
@@ -120,7 +132,7 @@ floorplan check (11 to 13 minutes at FLOW_CORES=2 to 4 on this machine).
 
 `make signoff` builds both revisions to GDS side by side (FLOW_CORES threads
 for the base, BANDPOWER_CORES for the revision), writes each one's hand-off
-views (GDS, LEF, Liberty, netlist, SPEF, SDC; build/views and
+views (GDS, LEF, Liberty, netlist, SPEF, SDC, a picture of the layout; build/views and
 build/views_bandpower), and then runs each one's whole sign-off and the
 project's own checks (scan shift, four-state run on the netlist, clock
 insertion per corner, utilization, outline and pin targets). Every target of
