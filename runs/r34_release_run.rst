@@ -99,8 +99,17 @@ that the south banks' and the coefficient macros' upper edges, which stand
 names the origin (GRT-0023), but its resources, wire length, repairs and
 diodes equal the release's to the last figure, and detailed routing read a
 gcell grid at origin 0 (DRT-0176, DRT-0177). The grid in the database,
-built before the stage's global route, was kept, so this trial did not
-test the idea; it was stopped four minutes into detailed routing.
+built by the stage's global route, stayed at origin 0, so this trial did not
+test the idea; it was stopped four minutes into detailed routing. A probe
+on the clock-tree database (one openroad session, the flow's layer
+adjustments) then created the database's gcell grid with its y origin at
+2.6 um before pin access and global routing: pin access kept it, but global
+routing reported origin (0, 0), found the same resources on every layer as
+the stage, and wrote its own grid at origin 0 over it. The global router of
+this OpenROAD build therefore does not take another grid origin by either
+route, and the macros' upper edges can only be moved against the grid by
+moving the macros; the port-0 edges fix the rows (specification, section
+8.3).
 
 Findings
 ========
@@ -114,6 +123,8 @@ Findings
   550 markers. The passes do not converge within one release run.
 - Rerouting only the marked nets (trial t2) starts lower and ends lower,
   but one such pass removed only a third of the markers.
-- Not tested yet: a global route grid whose lines sit just below the
-  macros' upper edges (the grid must be set before the stage's pin access),
-  and more router iterations in the revision's main detailed route.
+- The global route grid cannot be shifted in this OpenROAD build (trial g1
+  and the probe after it).
+- Not tested yet: more router iterations in the revision's main detailed
+  route, and ECO passes that route again only the marked nets, one after
+  another.
