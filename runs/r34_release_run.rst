@@ -5,8 +5,8 @@ r34 release run of both revisions, and two trials on the revision's ECO
 Run r34 is ``make signoff FLOW_CORES=8 BANDPOWER_CORES=7`` from a clean
 clone of commit 586a39f, with an empty HOME and an empty work folder, started
 at 20:08:48 UTC. It is meant as release 1.0. This record was written while
-its band-power revision was still in its ECO passes (second pass, router
-iteration 13, at 01:20 UTC), so the revision's final layout, views and
+its band-power revision was still in its ECO passes (third pass, router
+iteration 3, at 01:55 UTC), so the revision's final layout, views and
 sign-off are not in it. Times are the logs' modification times and the
 flow's own elapsed figures.
 
@@ -76,7 +76,14 @@ result gave setup -0.081 ns (TNS -0.529 ns) at ss and hold -0.029 ns at ff
 on one endpoint. The pass changed 11 cells and routed again 170 nets with
 markers and 1,336 with a pin within 5 um of one of the 408, 1,540 in all.
 Its router began at 14,213 and counted 14,213, 8,478, 7,159, 5,918, 5,098,
-4,153, 3,173, 2,388, 2,018, 1,798, 926, 692 and 545 at iterations 0 to 12.
+4,153, 3,173, 2,388, 2,018, 1,798, 926, 692, 545, 497 and 397 at iterations
+0 to 14.
+
+Third ECO pass (from about 01:27). Its antenna repair came first and put in
+757 diodes, so that 762 cells changed; it routed again 120 nets with markers
+and 547 with a pin within 5 um of one of the second pass's 397, 1,041 in
+all, after a first attempt stopped on a pin without access point (net5509).
+Its router counted 7,025, 5,995 and 4,901 at iterations 0 to 2.
 
 Trials on the revision's ECO
 ============================
@@ -92,6 +99,14 @@ cells and routed again 204 nets. Its router began at 4,986 and counted
 01:12). Against the release's second pass, which routes again the 5 um
 neighbourhood, it began at a third of the markers and ended lower, but it
 still left 279 of the 408.
+
+Trial t3: a further pass with a reach of 0 on trial t2's result, with
+sign-off's extraction of that result (``signoff run ... --only
+parasitics``, passed) and t2's router report. It changed 3 cells and routed
+again 111 nets (102 with markers). Its router began at 2,556 markers and
+counted 2,556, 1,479, 1,327, 1,207, 1,069, 1,060, 986, 972, 969 and 969 at
+iterations 0 to 9, still above the 279 that it started from, and was still
+running when this record was written.
 
 Trial g1: global route with -grid_origin {0 2600} in GLOBAL_ROUTE_ARGS, so
 that the south banks' and the coefficient macros' upper edges, which stand
@@ -122,7 +137,8 @@ Findings
   router's hot spots, takes 1 to 2 hours at 7 threads, and leaves 400 to
   550 markers. The passes do not converge within one release run.
 - Rerouting only the marked nets (trial t2) starts lower and ends lower,
-  but one such pass removed only a third of the markers.
+  but one such pass removed only a third of the markers, and a second one
+  (trial t3) was still at 969 markers after nine iterations.
 - The global route grid cannot be shifted in this OpenROAD build (trial g1
   and the probe after it).
 - Not tested yet: more router iterations in the revision's main detailed
