@@ -24,14 +24,15 @@ Release 1.0 is not made yet. Its run, r34, is a `make signoff` of both
 revisions from a clean checkout of commit 586a39f with an empty work folder
 (8 threads for the base, 7 for the revision), started at 20:08 UTC; its
 record (runs/r34_release_run.rst) was written while the revision was in its
-second ECO pass. The base was rebuilt exactly (its final database equals
+third ECO pass. The base was rebuilt exactly (its final database equals
 run r32's) in 1 h 37 min, and its sign-off, run on that folder ahead of the
 release's own, is SIGNOFF OPEN with only the die area goal open. The
 revision's detailed route took 2 h 3 min and ended at 571 markers; its first
-ECO pass began at 23,310 router markers (48,179 in r32) and left 408, and
-each pass takes 1 to 2 hours, so the revision is not expected to be clean
+ECO pass began at 23,310 router markers (48,179 in r32) and left 408, the
+second left 397, and each pass takes 1 to 2 hours, so the revision is not expected to be clean
 at the end of r34. A trial that routes again only the marked nets began at
-4,986 and left 279 of those 408 (r34, trial t2).
+4,986 and left 279 of those 408, and a second such pass was at 969 after
+nine iterations (r34, trials t2 and t3).
 
 ## Targets and results
 
