@@ -85,6 +85,18 @@ and 547 with a pin within 5 um of one of the second pass's 397, 1,041 in
 all, after a first attempt stopped on a pin without access point (net5509).
 Its router counted 7,025, 5,995 and 4,901 at iterations 0 to 2.
 
+Where the second pass's 397 markers stand (its router's report: 253
+shorts, 142 metal spacing, 2 non-sufficient metal overlaps; 299 on met1 and
+89 on met2): 347 lie in the south inner channel between x = 550 and 1,050 um
+and y = 400 and 600 um, just above u_bank2, and 281 of those in two columns
+20 um wide (x = 660 to 680 and 860 to 880 um), 276 of them at y = 461 to
+522 um. At x = 860 to 880 um (157 markers) they
+join nets of the unit (u_band_power/_4369_, _4377_, _4356_ and others) with
+cfg_threshold[28] to [31] and power_result_pclk[98], that is, the unit's
+threshold compare and result copy; at x = 660 to 680 um (124) they join
+commit_edge_hi_clk[21], coefficient store and engine nets. Only 41 lie at
+the north-west corner of u_coef_ram1, where r32 had 64.
+
 Trials on the revision's ECO
 ============================
 
@@ -139,6 +151,9 @@ Findings
 - Rerouting only the marked nets (trial t2) starts lower and ends lower,
   but one such pass removed only a third of the markers, and a second one
   (trial t3) was still at 969 markers after nine iterations.
+- The markers that the ECO passes leave sit in two small clusters of the
+  south inner channel above u_bank2, one of them the unit's threshold
+  compare, so a fix belongs to placement there, not to the ECO.
 - The global route grid cannot be shifted in this OpenROAD build (trial g1
   and the probe after it).
 - Not tested yet: more router iterations in the revision's main detailed
