@@ -97,6 +97,15 @@ threshold compare and result copy; at x = 660 to 680 um (124) they join
 commit_edge_hi_clk[21], coefficient store and engine nets. Only 41 lie at
 the north-west corner of u_coef_ram1, where r32 had 64.
 
+Standard-cell area in that strip (x = 600 to 920 um, y = 460 to 530 um;
+cells binned by their centres, fill, taps and decap left out, by the
+hot-spot script of run r33): 66% in the revision's placed database, 77%
+after its second ECO pass, and 57% in the base's final layout. In the
+column at x = 840 to 900 um it is 71% placed and 84% after the second pass.
+The eleven points between placement and the ECO are the global route
+stage's repair (284 buffers and 445 upsized cells over the die), its
+antenna diodes (3,028 over the die in five rounds) and the ECO's cells.
+
 Trials on the revision's ECO
 ============================
 
@@ -153,7 +162,9 @@ Findings
   (trial t3) was still at 969 markers after nine iterations.
 - The markers that the ECO passes leave sit in two small clusters of the
   south inner channel above u_bank2, one of them the unit's threshold
-  compare, so a fix belongs to placement there, not to the ECO.
+  compare, where cells fill 66% of the area when placed and 77% after the
+  repairs and diodes (base: 57%). A fix belongs to placement there (a lower
+  local density, or fewer diodes), not to the ECO.
 - The global route grid cannot be shifted in this OpenROAD build (trial g1
   and the probe after it).
 - Not tested yet: more router iterations in the revision's main detailed
