@@ -103,7 +103,7 @@ hot-spot script of run r33): 66% in the revision's placed database, 77%
 after its second ECO pass, and 57% in the base's final layout. In the
 column at x = 840 to 900 um it is 71% placed and 84% after the second pass.
 The eleven points between placement and the ECO are the global route
-stage's repair (284 buffers and 445 upsized cells over the die), its
+stage's repair (284 buffers and 445 resized cells over the die), its
 antenna diodes (3,028 over the die in five rounds) and the ECO's cells.
 
 Trials on the revision's ECO
