@@ -6,7 +6,7 @@ Run r34 is ``make signoff FLOW_CORES=8 BANDPOWER_CORES=7`` from a clean
 clone of commit 586a39f, with an empty HOME and an empty work folder, started
 at 20:08:48 UTC. It is meant as release 1.0. This record was written while
 its band-power revision was still in its ECO passes (third pass, router
-iteration 3, at 01:55 UTC), so the revision's final layout, views and
+iteration 6, at 02:10 UTC), so the revision's final layout, views and
 sign-off are not in it. Times are the logs' modification times and the
 flow's own elapsed figures.
 
@@ -126,8 +126,14 @@ sign-off's extraction of that result (``signoff run ... --only
 parasitics``, passed) and t2's router report. It changed 3 cells and routed
 again 111 nets (102 with markers). Its router began at 2,556 markers and
 counted 2,556, 1,479, 1,327, 1,207, 1,069, 1,060, 986, 972, 969 and 969 at
-iterations 0 to 9, still above the 279 that it started from, and was still
-running when this record was written.
+iterations 0 to 9, still above the 279 that it started from, and then 443,
+264, 145, 143 and 139 at iterations 10 to 14, in 40 min (01:27 to 02:07).
+Before it, sign-off's extraction of t2's result gave setup +0.015 ns at ss
+and hold +0.052 ns at ff (the pass's own report on that extraction; before
+t2, -0.081 ns and -0.029 ns).
+
+Trial t4, a third pass with a reach of 0 on t3's result in the same way,
+started at 02:09 UTC.
 
 Trial g1: global route with -grid_origin {0 2600} in GLOBAL_ROUTE_ARGS, so
 that the south banks' and the coefficient macros' upper edges, which stand
@@ -157,9 +163,9 @@ Findings
   against 222), but each pass still routes again some 1,500 nets at the
   router's hot spots, takes 1 to 2 hours at 7 threads, and leaves 400 to
   550 markers. The passes do not converge within one release run.
-- Rerouting only the marked nets (trial t2) starts lower and ends lower,
-  but one such pass removed only a third of the markers, and a second one
-  (trial t3) was still at 969 markers after nine iterations.
+- Passes that route again only the marked nets converge where the 5 um
+  reach does not: 408, then 279 (t2) and 139 (t3), each pass in about 40
+  min at 8 threads, against 571, 408 and 397 with the reach.
 - The markers that the ECO passes leave sit in two small clusters of the
   south inner channel above u_bank2, one of them the unit's threshold
   compare, where cells fill 66% of the area when placed and 77% after the
@@ -168,5 +174,4 @@ Findings
 - The global route grid cannot be shifted in this OpenROAD build (trial g1
   and the probe after it).
 - Not tested yet: more router iterations in the revision's main detailed
-  route, and ECO passes that route again only the marked nets, one after
-  another.
+  route, and a first pass (with its 92 changed cells) at a reach of 0.

@@ -30,9 +30,10 @@ release's own, is SIGNOFF OPEN with only the die area goal open. The
 revision's detailed route took 2 h 3 min and ended at 571 markers; its first
 ECO pass began at 23,310 router markers (48,179 in r32) and left 408, the
 second left 397, and each pass takes 1 to 2 hours, so the revision is not expected to be clean
-at the end of r34. A trial that routes again only the marked nets began at
-4,986 and left 279 of those 408, and a second such pass was at 969 after
-nine iterations (r34, trials t2 and t3).
+at the end of r34. Passes that route again only the marked nets, in
+trials beside it, left 279 of those 408 and then 139, about 40 minutes each
+at 8 threads, with setup +0.015 ns and hold +0.052 ns after the first (r34,
+trials t2 and t3).
 
 ## Targets and results
 
