@@ -1078,10 +1078,15 @@ Run r32 routed it in detail (361 markers) but did not finish its ECO
 passes, which began at 48,179 router markers. Run r33 traced that start to
 the pass's repair of cells in the crowded south inner channel, and the
 revision now repairs those nets before detailed routing (section 8.3). In
-run r34 its detailed route ended at 571 markers, its first ECO pass began at
-23,310 and left 408, and its second began at 14,213 and left 397; passes that route again only the marked nets left
-279 of the 408 and then 139 (r34, trials t2 and t3). The passes do not converge within one run,
-its hand-off views and sign-off are not built, and it is not signed off.
+run r34 its detailed route ended at 571 markers, its first ECO pass began
+at 23,310 and left 408, and its second began at 14,213 and left 397, so the
+passes with their 5 um reach do not converge within one run. Passes that
+route again only the marked nets left 279 of the 408 and then 139 (r34,
+trials t2 and t3). Most of the second pass's markers stand in two small
+clusters of the south inner channel above u_bank2, where cells fill 66% of
+the area when placed and 77% after the repairs and antenna diodes (base:
+57%). The revision's routed layout, hand-off views and sign-off are not
+built, and it is not signed off.
 
 The outline of the specification's goal (die area at most 2,990,000 um2) did
 not fit the global route estimate in three arrangements (runs r09, r24 and
