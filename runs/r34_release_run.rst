@@ -102,9 +102,11 @@ cells binned by their centres, fill, taps and decap left out, by the
 hot-spot script of run r33): 66% in the revision's placed database, 77%
 after its second ECO pass, and 57% in the base's final layout. In the
 column at x = 840 to 900 um it is 71% placed and 84% after the second pass.
-The eleven points between placement and the ECO are the global route
-stage's repair (284 buffers and 445 resized cells over the die), its
-antenna diodes (3,028 over the die in five rounds) and the ECO's cells.
+Between placement and the second pass the cell area there grew from
+14,750 to 17,288 um2: clock buffers 1,003 um2 (the clock tree), other
+buffers 320, antenna diodes 390 and inverters 95 (3,028 diodes over the die
+in five rounds at global route). Scan flip-flops take about 9,000 um2 of the
+strip in both, so it holds mostly registers.
 
 Trials on the revision's ECO
 ============================
