@@ -1081,8 +1081,8 @@ revision now repairs those nets before detailed routing (section 8.3). In
 run r34 its detailed route ended at 571 markers, its first ECO pass began
 at 23,310 and left 408, and its second began at 14,213 and left 397, so the
 passes with their 5 um reach do not converge within one run. Passes that
-route again only the marked nets left 279 of the 408 and then 139 (r34,
-trials t2 and t3). Most of the second pass's markers stand in two small
+route again only the marked nets left 279 of the 408, then 139 and then
+236 (r34, trials t2 to t4), so they do not converge either. Most of the second pass's markers stand in two small
 clusters of the south inner channel above u_bank2, where cells fill 66% of
 the area when placed and 77% after the repairs and antenna diodes (base:
 57%). The revision's routed layout, hand-off views and sign-off are not

@@ -6,7 +6,7 @@ Run r34 is ``make signoff FLOW_CORES=8 BANDPOWER_CORES=7`` from a clean
 clone of commit 586a39f, with an empty HOME and an empty work folder, started
 at 20:08:48 UTC. It is meant as release 1.0. This record was written while
 its band-power revision was still in its ECO passes (third pass, router
-iteration 6, at 02:10 UTC), so the revision's final layout, views and
+iteration 11 at 803 markers, at 02:47 UTC), so the revision's final layout, views and
 sign-off are not in it. Times are the logs' modification times and the
 flow's own elapsed figures.
 
@@ -83,7 +83,8 @@ Third ECO pass (from about 01:27). Its antenna repair came first and put in
 757 diodes, so that 762 cells changed; it routed again 120 nets with markers
 and 547 with a pin within 5 um of one of the second pass's 397, 1,041 in
 all, after a first attempt stopped on a pin without access point (net5509).
-Its router counted 7,025, 5,995 and 4,901 at iterations 0 to 2.
+Its router counted 15,007, 8,143, 7,025, 5,995, 4,901, 4,413, 2,939, 2,656,
+2,384, 2,060, 1,108 and 803 at iterations 0 to 11.
 
 Where the second pass's 397 markers stand (its router's report: 253
 shorts, 142 metal spacing, 2 non-sufficient metal overlaps; 299 on met1 and
@@ -134,8 +135,12 @@ Before it, sign-off's extraction of t2's result gave setup +0.015 ns at ss
 and hold +0.052 ns at ff (the pass's own report on that extraction; before
 t2, -0.081 ns and -0.029 ns).
 
-Trial t4, a third pass with a reach of 0 on t3's result in the same way,
-started at 02:09 UTC.
+Trial t4, a third pass with a reach of 0 on t3's result in the same way
+(02:09 to 02:45): sign-off's extraction of t3's result gave setup +0.073 ns
+at ss and hold +0.052 ns at ff. The pass changed 2 cells and routed again
+85 nets. Its router counted 2,281, 1,593, 1,372, 1,278, 1,235, 1,176, 986,
+787, 782, 781, 442, 336, 256, 256 and 236 markers at iterations 0 to 14, so
+it ended above the 139 that it started from.
 
 Trial g1: global route with -grid_origin {0 2600} in GLOBAL_ROUTE_ARGS, so
 that the south banks' and the coefficient macros' upper edges, which stand
@@ -165,9 +170,10 @@ Findings
   against 222), but each pass still routes again some 1,500 nets at the
   router's hot spots, takes 1 to 2 hours at 7 threads, and leaves 400 to
   550 markers. The passes do not converge within one release run.
-- Passes that route again only the marked nets converge where the 5 um
-  reach does not: 408, then 279 (t2) and 139 (t3), each pass in about 40
-  min at 8 threads, against 571, 408 and 397 with the reach.
+- Passes that route again only the marked nets start lower and end lower
+  than those with the 5 um reach (408, then 279 in t2 and 139 in t3,
+  against 571, 408 and 397), each in about 40 min at 8 threads, but they do
+  not converge either: the next one (t4) ended at 236.
 - The markers that the ECO passes leave sit in two small clusters of the
   south inner channel above u_bank2, one of them the unit's threshold
   compare, where cells fill 66% of the area when placed and 77% after the

@@ -24,16 +24,18 @@ Release 1.0 is not made yet. Its run, r34, is a `make signoff` of both
 revisions from a clean checkout of commit 586a39f with an empty work folder
 (8 threads for the base, 7 for the revision), started at 20:08 UTC; its
 record (runs/r34_release_run.rst) was written while the revision was in its
-third ECO pass. The base was rebuilt exactly (its final database equals
+third ECO pass, which the session's end stops. The base was rebuilt exactly (its final database equals
 run r32's) in 1 h 37 min, and its sign-off, run on that folder ahead of the
 release's own, is SIGNOFF OPEN with only the die area goal open. The
 revision's detailed route took 2 h 3 min and ended at 571 markers; its first
 ECO pass began at 23,310 router markers (48,179 in r32) and left 408, the
 second left 397, and each pass takes 1 to 2 hours, so the revision is not expected to be clean
 at the end of r34. Passes that route again only the marked nets, in
-trials beside it, left 279 of those 408 and then 139, about 40 minutes each
-at 8 threads, with setup +0.015 ns and hold +0.052 ns after the first (r34,
-trials t2 and t3).
+trials beside it, left 279 of those 408, then 139 and then 236, about 40
+minutes each at 8 threads (r34, trials t2 to t4), so they do not converge
+either. Most markers stand in the south inner channel above u_bank2, whose
+cells, mostly registers, fill 66% of it when placed and 77% after the clock
+tree, repairs and diodes (base: 57%); the fix belongs to placement there.
 
 ## Targets and results
 
