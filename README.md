@@ -24,7 +24,7 @@ Release 1.0 is not made yet. Its run, r34, is a `make signoff` of both
 revisions from a clean checkout of commit 586a39f with an empty work folder
 (8 threads for the base, 7 for the revision), started at 20:08 UTC; its
 record (runs/r34_release_run.rst) was written while the revision was in its
-third ECO pass, which the session's end stops. The base was rebuilt exactly (its final database equals
+third ECO pass, which had not ended when this README was written. The base was rebuilt exactly (its final database equals
 run r32's) in 1 h 37 min, and its sign-off, run on that folder ahead of the
 release's own, is SIGNOFF OPEN with only the die area goal open. The
 revision's detailed route took 2 h 3 min and ended at 571 markers; its first
