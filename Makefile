@@ -25,6 +25,7 @@ FLOW_WORK          := $(CURDIR)/build/flow_bandpower
 FLOW_CONFIG        := $(CURDIR)/flow/config_bandpower.mk
 FLOW_RTL           := $(CURDIR)/$(BANDPOWER_SRC)/rtl
 FLOW_PLACE_EXTRA   := $(CURDIR)/flow/fcf_gpl_density.tcl $(CURDIR)/flow/fcf_gpl_density_post.tcl
+FLOW_ECO_EXTRA     := $(CURDIR)/flow/config_bandpower_eco.mk
 ECO_PARASITICS_DIR := $(CURDIR)/build/signoff_bandpower
 VIEWS_DIR          := $(CURDIR)/build/views_bandpower
 VIEWS_SRAM         := $(FLOW_WORK)/views

@@ -55,9 +55,13 @@ ECO_FAST_SPEF ?=
 ECO_REROUTE_NETS ?=
 ECO_RESULTS    = $(FLOW_WORK)/results/sky130hd/fcf/$(ECO_VARIANT)
 ECO_REPORTS    = $(FLOW_WORK)/reports/sky130hd/fcf/$(ECO_VARIANT)
+# A revision can name further settings of its ECO passes in FLOW_ECO_EXTRA.
+FLOW_ECO_EXTRA ?=
 BACKEND_ECO_INPUTS = $(BACKEND_COMMON_INPUTS) \
+	$(FLOW_ECO_EXTRA) \
 	$(FLOW_ROOT)/flow/backend.mk \
 	$(FLOW_ROOT)/flow/fcf_eco.tcl \
+	$(FLOW_ROOT)/flow/fcf_detours.py \
 	$(FLOW_ROOT)/flow/fcf_eco_route.tcl \
 	$(FLOW_ROOT)/flow/fcf_eco_antenna.tcl \
 	$(FLOW_ROOT)/flow/fcf_extract.tcl \

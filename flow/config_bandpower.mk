@@ -76,3 +76,12 @@ export FCF_GPL_DENSITY_BOXES = 540 452 1110 645 85
 # repair of timing, left setup at -1.102 ns (run r33).
 export PRE_GLOBAL_ROUTE_TCL  = $(FCF_FLOW)/fcf_grt_pre.tcl
 export FCF_GRT_REPAIR_MARGIN = 35
+
+# ------------------------------------------------------------------------------
+# ECO passes
+# ------------------------------------------------------------------------------
+
+# The settings of the revision's three ECO passes are in a file of their own,
+# which only the ECO stages' hash covers, so that a change there reruns the
+# ECO passes alone.
+include $(dir $(DESIGN_CONFIG))config_bandpower_eco.mk

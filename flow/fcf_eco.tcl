@@ -165,6 +165,62 @@ foreach net [$block getNets] {
 puts "fcf eco: $split_added clock buffers added"
 
 # ------------------------------------------------------------------------------
+# Far feeds
+# ------------------------------------------------------------------------------
+
+# With FCF_ECO_FEED_REPEAT_UM set, a feed of the clock spine (a net
+# clk_feed_N or pclk_feed_N from fcf_cts_pre.tcl, which reaches its clock
+# gates unbuffered) whose gates all lie farther than that many microns from
+# its driver gets a clkbuf_16 at the gates' centre, which then drives them.
+# In run r35 (trial p85, after its second ECO pass) the feed of the output
+# reorder's five gates, about 1,000 um east of the spine, carried 2,269 um of
+# wire and 463 fF; its gates' clock pins saw a slew of 1.42 ns at ss, and
+# the skid registers behind them a clk arrival of 3.61 ns against a mean of
+# 2.974 ns (sign-off's port-register skew 0.636 ns, at most 0.5 ns).
+# A repeater of an earlier pass is not counted as a gate, so that a further
+# pass leaves such a feed alone.
+set feed_added 0
+if {[env_var_exists_and_non_empty FCF_ECO_FEED_REPEAT_UM]} {
+    set feed_reach [expr {round($::env(FCF_ECO_FEED_REPEAT_UM) * $dbu)}]
+    foreach net [$block getNets] {
+        if {![string match "clk_feed_*" [$net getName]] &&
+            ![string match "pclk_feed_*" [$net getName]]} continue
+        set driver NULL
+        set sinks {}
+        set gates {}
+        set near 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[string match "eco_clock_feed_*" [[$iterm getInst] getName]]} {
+                incr near
+            } else {
+                # Gates, and the antenna diodes of the feed's wire
+                lappend sinks $iterm
+                if {[string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
+                    lappend gates $iterm
+                }
+            }
+        }
+        if {$driver eq "NULL" || [llength $gates] == 0 || $near > 0} continue
+        lassign [$driver getAvgXY] ok driver_x driver_y
+        set all_far 1
+        foreach iterm $gates {
+            lassign [$iterm getAvgXY] ok x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= $feed_reach} {
+                set all_far 0
+                break
+            }
+        }
+        if {!$all_far} continue
+        set name [fcf_clock_buffer $block $split_master $net $sinks eco_clock_feed eco_clock_feed_net]
+        puts "fcf eco: [$net getName] [llength $gates] gates beyond $::env(FCF_ECO_FEED_REPEAT_UM) um moved to $name"
+        incr feed_added
+    }
+}
+puts "fcf eco: $feed_added feed repeaters added"
+
+# ------------------------------------------------------------------------------
 # Macro outputs over their load limit
 # ------------------------------------------------------------------------------
 
@@ -367,6 +423,69 @@ if {[env_var_exists_and_non_empty FCF_ECO_REROUTE_NETS]} {
     }
 }
 
+# ------------------------------------------------------------------------------
+# Detours
+# ------------------------------------------------------------------------------
+
+# Pin locations of a net, as {x y} pairs in database units
+proc fcf_net_points {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        if {$ok} {
+            lappend points [list $x $y]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend points [list [$box xCenter] [$box yCenter]]
+    }
+    return $points
+}
+
+# Extent {x0 y0 x1 y1} of a list of {x y} pairs or of boxes {x0 y0 x1 y1}
+proc fcf_extent {items} {
+    set x0 Inf; set y0 Inf; set x1 -Inf; set y1 -Inf
+    foreach item $items {
+        lassign $item ax ay bx by
+        if {$bx eq ""} { set bx $ax; set by $ay }
+        set x0 [expr {min($x0, $ax)}]; set y0 [expr {min($y0, $ay)}]
+        set x1 [expr {max($x1, $bx)}]; set y1 [expr {max($y1, $by)}]
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+
+# With FCF_ECO_DETOUR_FACTOR set, a signal net of at most FCF_ECO_RIPUP_PINS
+# pins whose routed wire in the source database is longer than that factor
+# times the half perimeter of its pins plus 300 um is routed again, within
+# guides that cover the box of its pins (below). fcf_detours.py lists them,
+# in a session of its own. In run r35 (trial p85) the revision's detailed
+# route left 11 such nets at a factor of 2.5, and its first and second ECO
+# passes 35 and 33 (r34's base: none), up to 3,992 um of wire for pins 379 um
+# apart. Their slews reached 3.97 ns at ss (limit 1.5 ns), and the worst
+# setup path (-0.732 ns) crossed one of them.
+set detoured {}
+if {[env_var_exists_and_non_empty FCF_ECO_DETOUR_FACTOR]} {
+    set max_pins 40
+    if {[env_var_exists_and_non_empty FCF_ECO_RIPUP_PINS]} {
+        set max_pins $::env(FCF_ECO_RIPUP_PINS)
+    }
+    set detour_list $::env(RESULTS_DIR)/eco_detoured_nets.txt
+    puts [exec openroad -python -exit $::env(FCF_FLOW)/fcf_detours.py $source_dir/6_final.odb \
+        $detour_list $::env(FCF_ECO_DETOUR_FACTOR) 300 $max_pins 2>@1]
+    set file [open $detour_list]
+    foreach line [split [string trim [read $file]] "\n"] {
+        set name [lindex $line 0]
+        if {$name eq ""} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        dict set detoured $name $net
+        dict set changed_nets $name $net
+    }
+    close $file
+    puts "fcf eco: [dict size $detoured] detoured nets to route again within the box of their pins"
+}
+
 dict for {name net} $changed_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -375,7 +494,127 @@ dict for {name net} $changed_nets {
 }
 puts "fcf eco: $changed_cells cells changed, [dict size $changed_nets] nets to route again"
 
+# With FCF_ECO_GUIDE_REACH_UM set, the guides of each net to be routed again
+# are kept as they stand before the incremental global route. That route
+# counts the wires of the nets that this pass has just ripped up as still
+# there (a probe on trial p85's first pass: the free met1 to met4 capacity
+# rose only when the wires were destroyed before -start_incremental), and
+# it gave some of the nets that the repairs had touched guides far off their
+# pins: in the second pass of trial p85, u_engine/u_transform/net8898 (pins
+# 421 um apart) went from guides within x 973 to 1,270 um to guides reaching
+# x 2,132 and y 41 um, and its wire from 1,298 to 3,667 um. Where a net's new
+# guides reach more than FCF_ECO_GUIDE_REACH_UM beyond its old guides and
+# its pins, and the old guides still hold every pin, the old guides are put
+# back.
+set old_guides {}
+if {[env_var_exists_and_non_empty FCF_ECO_GUIDE_REACH_UM]} {
+    dict for {name net} $changed_nets {
+        if {[dict exists $detoured $name]} continue
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isConnectedToTerm] [$guide isJumper] [$guide isCongested]]
+        }
+        if {[llength $guides] > 0} {
+            dict set old_guides $name $guides
+        }
+    }
+}
+
 global_route -end_incremental
+
+proc fcf_replace_guides {net guides} {
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    foreach item $guides {
+        lassign $item layer via_layer x0 y0 x1 y1 term jumper congested
+        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+        $guide setIsConnectedToTerm $term
+        $guide setIsJumper $jumper
+    }
+}
+
+if {[env_var_exists_and_non_empty FCF_ECO_GUIDE_REACH_UM]} {
+    set reach [expr {round($::env(FCF_ECO_GUIDE_REACH_UM) * $dbu)}]
+    set restored 0
+    set uncovered 0
+    dict for {name guides} $old_guides {
+        set net [dict get $changed_nets $name]
+        set points [fcf_net_points $net]
+        set old_boxes [lmap item $guides {lrange $item 2 5}]
+        lassign [fcf_extent [concat $old_boxes $points]] ax0 ay0 ax1 ay1
+        set new_boxes {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        if {[llength $new_boxes] == 0} continue
+        lassign [fcf_extent $new_boxes] nx0 ny0 nx1 ny1
+        if {$nx0 >= $ax0 - $reach && $ny0 >= $ay0 - $reach &&
+            $nx1 <= $ax1 + $reach && $ny1 <= $ay1 + $reach} continue
+        set covered 1
+        foreach point $points {
+            lassign $point x y
+            set inside 0
+            foreach box $old_boxes {
+                lassign $box bx0 by0 bx1 by1
+                if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                set covered 0
+                break
+            }
+        }
+        if {!$covered} {
+            incr uncovered
+            continue
+        }
+        fcf_replace_guides $net $guides
+        incr restored
+    }
+    puts "fcf eco: $restored nets given back their guides of before the global route, $uncovered with guides beyond the reach whose old guides miss a pin"
+}
+
+# A detoured net gets guides on met1 to met4 over the box of its pins, grown
+# to the gcell grid and by one gcell each way, and li1 guides at its pins.
+if {[dict size $detoured] > 0} {
+    set grid_x [[$block getGCellGrid] getGridX]
+    set grid_y [[$block getGCellGrid] getGridY]
+    set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+    set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+    set origin_x [lindex $grid_x 0]
+    set origin_y [lindex $grid_y 0]
+    set die [$block getDieArea]
+    set tech [[ord::get_db] getTech]
+    set li1 [$tech findLayer li1]
+    set layers [lmap name {met1 met2 met3 met4} {$tech findLayer $name}]
+    dict for {name net} $detoured {
+        set points [fcf_net_points $net]
+        lassign [fcf_extent $points] x0 y0 x1 y1
+        set gx0 [expr {max([$die xMin], $origin_x + (($x0 - $origin_x) / $step_x - 1) * $step_x)}]
+        set gy0 [expr {max([$die yMin], $origin_y + (($y0 - $origin_y) / $step_y - 1) * $step_y)}]
+        set gx1 [expr {min([$die xMax], $origin_x + (($x1 - $origin_x) / $step_x + 2) * $step_x)}]
+        set gy1 [expr {min([$die yMax], $origin_y + (($y1 - $origin_y) / $step_y + 2) * $step_y)}]
+        set guides {}
+        foreach point $points {
+            lassign $point x y
+            set cx [expr {$origin_x + (($x - $origin_x) / $step_x) * $step_x}]
+            set cy [expr {$origin_y + (($y - $origin_y) / $step_y) * $step_y}]
+            lappend guides [list $li1 [lindex $layers 0] $cx $cy [expr {$cx + $step_x}] [expr {$cy + $step_y}] 1 0 0]
+        }
+        for {set i 0} {$i < [llength $layers]} {incr i} {
+            set layer [lindex $layers $i]
+            lappend guides [list $layer $layer $gx0 $gy0 $gx1 $gy1 0 0 0]
+        }
+        fcf_replace_guides $net $guides
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Detailed route, antennas and fill

@@ -1,0 +1,52 @@
+# ==============================================================================
+# config_bandpower_eco.mk
+# Settings of the band-power revision's ECO passes (fcf_eco.tcl)
+# ==============================================================================
+
+# config_bandpower.mk includes this file; only the ECO stages' hash covers it.
+
+# ------------------------------------------------------------------------------
+# Setup moves
+# ------------------------------------------------------------------------------
+
+# In an ECO session the database is routed, so repair_timing sets the
+# resizer's parasitics source to detailed routing, and the resizer then
+# builds the trees of its buffer moves from the global router's routes. The
+# session's incremental global route holds routes only for the nets that the
+# session has changed, so a tree of any other net holds just the loads in the
+# driver's own gcell. Where some but not all loads sit there, the resizer
+# stops with RSZ-0074 (run r35, trial p85, third pass: rebuffer9193/X on
+# net9192, found route to 1 pins, expected 4). The revision's passes
+# therefore leave out the moves that build such trees (rebuffering and
+# buffer removal) and keep sizing, pin swaps, cloning and load splitting.
+# With this sequence the same pass got past its repair of timing (run r36).
+ifneq ($(filter eco eco_b eco_c,$(FLOW_VARIANT)),)
+export SETUP_MOVE_SEQUENCE = sizeup,swap,clone,split
+export SKIP_BUFFER_REMOVAL = 1
+endif
+
+# ------------------------------------------------------------------------------
+# Far clock feeds
+# ------------------------------------------------------------------------------
+
+# A feed of the clock spine whose gates all lie more than 800 um from its
+# driver gets a repeater at their centre. In trial p85 of run r35 the feed
+# of the output reorder's gates (about 1,000 um east of the spine) put its
+# skid registers' clk arrival at 3.61 ns at ss against a mean of 2.974 ns,
+# beyond sign-off's port-register skew of 0.5 ns. Of that trial's 16 clk
+# feeds only this one lies wholly beyond 800 um.
+export FCF_ECO_FEED_REPEAT_UM = 800
+
+# ------------------------------------------------------------------------------
+# Detours
+# ------------------------------------------------------------------------------
+
+# Nets routed again by a pass keep the guides they had before the pass's
+# incremental global route where the new ones reach more than 40 um beyond
+# them and the pins, and nets whose wire is longer than 2.5 times the half
+# perimeter of their pins plus 300 um are routed again within the box of
+# their pins (fcf_eco.tcl, "Detours"). In trial p85 of run r35 the first and
+# second passes left 35 and 33 such nets (r34's base none), with slews up to
+# 3.97 ns at ss and the worst setup path (-0.732 ns) across one of them.
+export FCF_ECO_DETOUR_FACTOR  = 2.5
+export FCF_ECO_GUIDE_REACH_UM = 40
