@@ -172,12 +172,23 @@ endif
 # In a trial on run r23's third pass the rounds found 19, 4, 2 and then no
 # antenna nets, in 13, 7, 7 and 1 minutes at 4 threads.
 ECO_C_ANTENNA_ROUNDS ?= 6
+# A round that stops on a pin without access point (DRT-1231) lists the
+# pin's net and runs again, up to four times in all, as long as each attempt
+# lists a new net, as the pass itself does (eco_run). In a trial of run r36
+# the revision's first antenna round stopped so.
 # $(1) variant
 define eco_antenna_rounds
-	rm -f $(FLOW_WORK)/results/sky130hd/fcf/$(1)/eco_antenna_done.txt && \
+	rm -f $(FLOW_WORK)/results/sky130hd/fcf/$(1)/eco_antenna_done.txt \
+		$(FLOW_WORK)/results/sky130hd/fcf/$(1)/eco_antenna_access_nets_*.txt && \
 	for round in $$(seq 1 $(ECO_C_ANTENNA_ROUNDS)); do \
-		$(BACKEND_ORFS) FLOW_VARIANT=$(1) FCF_ECO_ANTENNA_ROUND=$$round \
-			RUN_SCRIPT=$(FLOW_ROOT)/flow/fcf_eco_antenna.tcl RUN_LOG_NAME_STEM=6_eco_antenna_$$round run || exit 1; \
+		access=$(FLOW_WORK)/results/sky130hd/fcf/$(1)/eco_antenna_access_nets_$$round.txt; \
+		for attempt in 1 2 3 4; do \
+			listed=$$(cat $$access 2>/dev/null | wc -l); \
+			$(BACKEND_ORFS) FLOW_VARIANT=$(1) FCF_ECO_ANTENNA_ROUND=$$round \
+				RUN_SCRIPT=$(FLOW_ROOT)/flow/fcf_eco_antenna.tcl RUN_LOG_NAME_STEM=6_eco_antenna_$$round run && break; \
+			if [ $$attempt = 4 ] || [ $$(cat $$access 2>/dev/null | wc -l) -le $$listed ]; then exit 1; fi; \
+			echo "ECO antenna round $$round attempt $$attempt stopped on a pin without access point, running again"; \
+		done; \
 		if [ -f $(FLOW_WORK)/results/sky130hd/fcf/$(1)/eco_antenna_done.txt ]; then break; fi; \
 	done
 endef

@@ -449,6 +449,20 @@ foreach inst [$block getInsts] {
         dict set changed_nets [$net getName] $net
     }
 }
+# Nets whose pins lost their access point in an earlier attempt of this
+# round (fcf_eco_route.tcl) are routed again too.
+set access_list $::env(RESULTS_DIR)/eco_antenna_access_nets_$round.txt
+if {[file exists $access_list]} {
+    set file [open $access_list]
+    foreach name [split [string trim [read $file]] "\n"] {
+        set net [$block findNet $name]
+        if {$name ne "" && $net ne "NULL"} {
+            dict set changed_nets $name $net
+            puts "fcf eco antenna: $name routed again, its pin lost its access point in an earlier attempt"
+        }
+    }
+    close $file
+}
 dict for {name net} $changed_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -473,7 +487,7 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 
 source $::env(FCF_FLOW)/fcf_eco_route.tcl
 
-fcf_detailed_route $block $route_args
+fcf_detailed_route $block $route_args $access_list
 fcf_rewrite_pin_access $block $dbu
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_round_${round}_after.log
 

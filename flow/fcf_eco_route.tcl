@@ -14,8 +14,12 @@
 # r15, against 4,087 in r13), so the ECO instead adds the pin's net to
 # eco_access_nets.txt and stops, and make runs it again: the next run
 # destroys that net's wires with the others before routing. The pin's name is
-# read from this stage's log.
-proc fcf_detailed_route {block route_args} {
+# read from this stage's log, the last one written of the ECO's logs. An
+# antenna round (fcf_eco_antenna.tcl) names a list of its own in list_file.
+proc fcf_detailed_route {block route_args {list_file ""}} {
+    if {$list_file eq ""} {
+        set list_file $::env(RESULTS_DIR)/eco_access_nets.txt
+    }
     if {![catch {detailed_route {*}$route_args} message]} {
         return
     }
@@ -23,7 +27,9 @@ proc fcf_detailed_route {block route_args} {
         error $message
     }
     set pin ""
-    foreach log [glob -nocomplain $::env(LOG_DIR)/6_eco*.log] {
+    set logs [glob -nocomplain $::env(LOG_DIR)/6_eco*.log]
+    set logs [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} $logs]
+    foreach log $logs {
         set file [open $log]
         foreach {all name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]] {
             set pin $name
@@ -34,7 +40,7 @@ proc fcf_detailed_route {block route_args} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "$message: no pin with a net named in the log ($pin)"
     }
-    set file [open $::env(RESULTS_DIR)/eco_access_nets.txt a]
+    set file [open $list_file a]
     puts $file [[$iterm getNet] getName]
     close $file
     utl::error FLW 913 "DRT-1231 at $pin: its net [[$iterm getNet] getName] is listed for the next ECO run"
