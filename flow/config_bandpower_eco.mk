@@ -50,3 +50,18 @@ export FCF_ECO_FEED_REPEAT_UM = 800
 # 3.97 ns at ss and the worst setup path (-0.732 ns) across one of them.
 export FCF_ECO_DETOUR_FACTOR  = 2.5
 export FCF_ECO_GUIDE_REACH_UM = 40
+
+# ------------------------------------------------------------------------------
+# Router iterations of a pass
+# ------------------------------------------------------------------------------
+
+# Each pass's detailed route stops after 14 iterations in the base
+# (config_backend.mk). In the revision that left 169 markers in the third
+# pass of trial c2 of run r36 (202 at the iteration before, 268 before
+# that) and 650 in trial c3, where the count still fell by 13 to 20% an
+# iteration; r34's revision passes ended at 400 to 550. The revision's
+# passes therefore run up to 24 iterations. The antenna rounds
+# (fcf_eco_antenna.tcl) keep the base's 14.
+ifneq ($(filter %/fcf_eco.tcl,$(RUN_SCRIPT)),)
+export DETAILED_ROUTE_END_ITERATION = 24
+endif
