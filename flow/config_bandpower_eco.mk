@@ -30,11 +30,13 @@ endif
 # ------------------------------------------------------------------------------
 
 # A feed of the clock spine whose gates all lie more than 800 um from its
-# driver gets a repeater at their centre. In trial p85 of run r35 the feed
-# of the output reorder's gates (about 1,000 um east of the spine) put its
-# skid registers' clk arrival at 3.61 ns at ss against a mean of 2.974 ns,
-# beyond sign-off's port-register skew of 0.5 ns. Of that trial's 16 clk
-# feeds only this one lies wholly beyond 800 um.
+# driver gets a repeater halfway to their centre. In trial p85 of run r35
+# the feed of the output reorder's gates (about 1,000 um east of the spine)
+# put its skid registers' clk arrival at 3.61 ns at ss against a mean of
+# 2.974 ns, beyond sign-off's port-register skew of 0.5 ns. Of that trial's
+# 16 clk feeds only this one lies wholly beyond 800 um. With the repeater at
+# the gates' centre (trial c3 of run r36) the skid registers stood at 3.716
+# ns, behind 1,846 um of feed wire.
 export FCF_ECO_FEED_REPEAT_UM = 800
 
 # ------------------------------------------------------------------------------
@@ -43,11 +45,11 @@ export FCF_ECO_FEED_REPEAT_UM = 800
 
 # Nets routed again by a pass keep the guides they had before the pass's
 # incremental global route where the new ones reach more than 40 um beyond
-# them and the pins, and nets whose wire is longer than 2.5 times the half
-# perimeter of their pins plus 300 um are routed again within the box of
-# their pins (fcf_eco.tcl, "Detours"). In trial p85 of run r35 the first and
-# second passes left 35 and 33 such nets (r34's base none), with slews up to
-# 3.97 ns at ss and the worst setup path (-0.732 ns) across one of them.
+# them and the pins (fcf_eco.tcl, "Detours"). Each pass reports the nets of
+# its source whose wire is longer than 2.5 times the half perimeter of their
+# pins plus 300 um: in trial p85 of run r35 the first and second passes left
+# 35 and 33 (r34's base none), with slews up to 3.97 ns at ss and the worst
+# setup path (-0.732 ns) across one of them.
 export FCF_ECO_DETOUR_FACTOR  = 2.5
 export FCF_ECO_GUIDE_REACH_UM = 40
 

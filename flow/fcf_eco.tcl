@@ -54,10 +54,11 @@ global_route -start_incremental
 # Long clock leaves
 # ------------------------------------------------------------------------------
 
-# A clkbuf at the centre of the sinks, driven by net, drives them on a new
-# clock net. The first index that is free for both names is taken, since a
-# further ECO pass on an ECO's result finds the earlier names taken.
-proc fcf_clock_buffer {block master net sinks inst_prefix net_prefix} {
+# A clkbuf at the centre of the sinks (or at location, {x y} in database
+# units, when given), driven by net, drives them on a new clock net. The
+# first index that is free for both names is taken, since a further ECO pass
+# on an ECO's result finds the earlier names taken.
+proc fcf_clock_buffer {block master net sinks inst_prefix net_prefix {location {}}} {
     set sum_x 0
     set sum_y 0
     foreach iterm $sinks {
@@ -73,7 +74,11 @@ proc fcf_clock_buffer {block master net sinks inst_prefix net_prefix} {
     set leaf [odb::dbNet_create $block "${net_prefix}_$index"]
     $leaf setSigType CLOCK
     set buffer [odb::dbInst_create $block $master "${inst_prefix}_$index"]
-    $buffer setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+    if {[llength $location] == 2} {
+        $buffer setLocation {*}$location
+    } else {
+        $buffer setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+    }
     $buffer setPlacementStatus PLACED
     foreach iterm $sinks {
         $iterm disconnect
@@ -171,14 +176,18 @@ puts "fcf eco: $split_added clock buffers added"
 # With FCF_ECO_FEED_REPEAT_UM set, a feed of the clock spine (a net
 # clk_feed_N or pclk_feed_N from fcf_cts_pre.tcl, which reaches its clock
 # gates unbuffered) whose gates all lie farther than that many microns from
-# its driver gets a clkbuf_16 at the gates' centre, which then drives them.
+# its driver gets a clkbuf_16 halfway between the driver and the gates'
+# centre, which then drives its loads (the gates and any antenna diodes).
 # In run r35 (trial p85, after its second ECO pass) the feed of the output
 # reorder's five gates, about 1,000 um east of the spine, carried 2,269 um of
 # wire and 463 fF; its gates' clock pins saw a slew of 1.42 ns at ss, and
 # the skid registers behind them a clk arrival of 3.61 ns against a mean of
 # 2.974 ns (sign-off's port-register skew 0.636 ns, at most 0.5 ns).
-# A repeater of an earlier pass is not counted as a gate, so that a further
-# pass leaves such a feed alone.
+# A repeater at the gates' centre (trial c3 of run r36) left 1,846 um of
+# feed wire before it, 2,381 ohm and 367 fF in sign-off's extraction at ss,
+# and the skid registers at 3.716 ns against a mean of 2.964 ns; halfway
+# splits that wire in two. A repeater of an earlier pass is not counted as
+# a gate, so that a further pass leaves such a feed alone.
 set feed_added 0
 if {[env_var_exists_and_non_empty FCF_ECO_FEED_REPEAT_UM]} {
     set feed_reach [expr {round($::env(FCF_ECO_FEED_REPEAT_UM) * $dbu)}]
@@ -213,7 +222,17 @@ if {[env_var_exists_and_non_empty FCF_ECO_FEED_REPEAT_UM]} {
             }
         }
         if {!$all_far} continue
-        set name [fcf_clock_buffer $block $split_master $net $sinks eco_clock_feed eco_clock_feed_net]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $gates {
+            lassign [$iterm getAvgXY] ok x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set mid_x [expr {round(($driver_x + $sum_x / [llength $gates]) / 2.0)}]
+        set mid_y [expr {round(($driver_y + $sum_y / [llength $gates]) / 2.0)}]
+        set name [fcf_clock_buffer $block $split_master $net $sinks eco_clock_feed eco_clock_feed_net \
+            [list $mid_x $mid_y]]
         puts "fcf eco: [$net getName] [llength $gates] gates beyond $::env(FCF_ECO_FEED_REPEAT_UM) um moved to $name"
         incr feed_added
     }
@@ -455,35 +474,26 @@ proc fcf_extent {items} {
     return [list $x0 $y0 $x1 $y1]
 }
 
-# With FCF_ECO_DETOUR_FACTOR set, a signal net of at most FCF_ECO_RIPUP_PINS
-# pins whose routed wire in the source database is longer than that factor
-# times the half perimeter of its pins plus 300 um is routed again, within
-# guides that cover the box of its pins (below). fcf_detours.py lists them,
-# in a session of its own. In run r35 (trial p85) the revision's detailed
+# With FCF_ECO_DETOUR_FACTOR set, the pass reports how many signal nets of
+# at most FCF_ECO_RIPUP_PINS pins in its source database have a routed wire
+# longer than that factor times the half perimeter of their pins plus 300 um
+# (fcf_detours.py, in a session of its own; the list goes to
+# eco_detoured_nets.txt). In run r35 (trial p85) the revision's detailed
 # route left 11 such nets at a factor of 2.5, and its first and second ECO
 # passes 35 and 33 (r34's base: none), up to 3,992 um of wire for pins 379 um
-# apart. Their slews reached 3.97 ns at ss (limit 1.5 ns), and the worst
-# setup path (-0.732 ns) crossed one of them.
-set detoured {}
+# apart; their slews reached 3.97 ns at ss (limit 1.5 ns), and the worst
+# setup path (-0.732 ns) crossed one of them. Routing them again within
+# guides over the box of their pins (trial c3 of run r36) left none, but
+# the router then ran many of them across u_coef_ram1, which lies between
+# their pins (sign-off: 4,084 faults at that macro's edge and 55 shorts), so
+# the pass only counts them.
 if {[env_var_exists_and_non_empty FCF_ECO_DETOUR_FACTOR]} {
     set max_pins 40
     if {[env_var_exists_and_non_empty FCF_ECO_RIPUP_PINS]} {
         set max_pins $::env(FCF_ECO_RIPUP_PINS)
     }
-    set detour_list $::env(RESULTS_DIR)/eco_detoured_nets.txt
     puts [exec openroad -python -exit $::env(FCF_FLOW)/fcf_detours.py $source_dir/6_final.odb \
-        $detour_list $::env(FCF_ECO_DETOUR_FACTOR) 300 $max_pins 2>@1]
-    set file [open $detour_list]
-    foreach line [split [string trim [read $file]] "\n"] {
-        set name [lindex $line 0]
-        if {$name eq ""} continue
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        dict set detoured $name $net
-        dict set changed_nets $name $net
-    }
-    close $file
-    puts "fcf eco: [dict size $detoured] detoured nets to route again within the box of their pins"
+        $::env(RESULTS_DIR)/eco_detoured_nets.txt $::env(FCF_ECO_DETOUR_FACTOR) 300 $max_pins 2>@1]
 }
 
 dict for {name net} $changed_nets {
@@ -509,7 +519,6 @@ puts "fcf eco: $changed_cells cells changed, [dict size $changed_nets] nets to r
 set old_guides {}
 if {[env_var_exists_and_non_empty FCF_ECO_GUIDE_REACH_UM]} {
     dict for {name net} $changed_nets {
-        if {[dict exists $detoured $name]} continue
         set guides {}
         foreach guide [$net getGuides] {
             set box [$guide getBox]
@@ -579,41 +588,6 @@ if {[env_var_exists_and_non_empty FCF_ECO_GUIDE_REACH_UM]} {
         incr restored
     }
     puts "fcf eco: $restored nets given back their guides of before the global route, $uncovered with guides beyond the reach whose old guides miss a pin"
-}
-
-# A detoured net gets guides on met1 to met4 over the box of its pins, grown
-# to the gcell grid and by one gcell each way, and li1 guides at its pins.
-if {[dict size $detoured] > 0} {
-    set grid_x [[$block getGCellGrid] getGridX]
-    set grid_y [[$block getGCellGrid] getGridY]
-    set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
-    set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
-    set origin_x [lindex $grid_x 0]
-    set origin_y [lindex $grid_y 0]
-    set die [$block getDieArea]
-    set tech [[ord::get_db] getTech]
-    set li1 [$tech findLayer li1]
-    set layers [lmap name {met1 met2 met3 met4} {$tech findLayer $name}]
-    dict for {name net} $detoured {
-        set points [fcf_net_points $net]
-        lassign [fcf_extent $points] x0 y0 x1 y1
-        set gx0 [expr {max([$die xMin], $origin_x + (($x0 - $origin_x) / $step_x - 1) * $step_x)}]
-        set gy0 [expr {max([$die yMin], $origin_y + (($y0 - $origin_y) / $step_y - 1) * $step_y)}]
-        set gx1 [expr {min([$die xMax], $origin_x + (($x1 - $origin_x) / $step_x + 2) * $step_x)}]
-        set gy1 [expr {min([$die yMax], $origin_y + (($y1 - $origin_y) / $step_y + 2) * $step_y)}]
-        set guides {}
-        foreach point $points {
-            lassign $point x y
-            set cx [expr {$origin_x + (($x - $origin_x) / $step_x) * $step_x}]
-            set cy [expr {$origin_y + (($y - $origin_y) / $step_y) * $step_y}]
-            lappend guides [list $li1 [lindex $layers 0] $cx $cy [expr {$cx + $step_x}] [expr {$cy + $step_y}] 1 0 0]
-        }
-        for {set i 0} {$i < [llength $layers]} {incr i} {
-            set layer [lindex $layers $i]
-            lappend guides [list $layer $layer $gx0 $gy0 $gx1 $gy1 0 0 0]
-        }
-        fcf_replace_guides $net $guides
-    }
 }
 
 # ------------------------------------------------------------------------------
