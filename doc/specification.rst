@@ -540,6 +540,15 @@ so that the leaf's wire to the split buffers does not slow them: in run r16
 a register 82 um from the driver of a leaf with 114 fF of wire reached
 151.5 ps at tt.
 
+In the band-power revision the feed of the output reorder's five clock
+gates, about 1,000 um east of the spine, put the skid registers' clk arrival
+at 3.61 ns at ss against a mean of 2.974 ns, beyond sign-off's
+port-register skew of 0.5 ns (run r35). Its ECO passes therefore give a
+feed whose gates all lie more than 800 um from its driver a clkbuf_16
+halfway between the driver and the gates' centre (run r36; at the gates'
+centre it left 1,846 um of feed wire before it and the skid registers at
+3.716 ns). The base does not use this.
+
 9.3 SRAM timing at the corners
 ------------------------------
 
@@ -617,6 +626,36 @@ cells are routed again, and the pin-access rewrite follows. Rounds of diodes
 alone put two rerouted nets over their slew and load limits (run r26). With
 the buffers, the rounds took run r23's third pass from 19 antenna nets to none
 with no pin over a limit (run r28).
+
+A round that stops on a pin without access point (DRT-1231) lists that
+pin's net and runs again, up to four times, as long as each attempt lists a
+new net, as the passes do; in run r36 a round of the band-power revision
+stopped so.
+
+The band-power revision's passes differ in these settings (run r36),
+besides the feed repeater of section 9.2. In an
+ECO session the resizer builds the tree of a net that it rebuffers, or whose
+buffer it removes, from the global router's routes, and the session's
+incremental global route holds routes only for the nets that the session
+has changed; where some but not all of a net's loads share its driver's
+gcell, the resizer stops (RSZ-0074, run r35). The revision's passes
+therefore repair setup by sizing, pin swaps, cloning and load splitting
+only. The incremental global route also counts the wires of the nets that
+the pass has just ripped up as still there, and in run r35 its guides took
+some of the nets that the repairs had touched far off their pins (one net
+of pins 421 um apart from 1,298 to 3,667 um of wire). A plain global route
+after the incremental one therefore routes every net without wires afresh,
+with the old wires gone (in a probe it gave four detoured nets guides near
+their pins; no whole pass has run with it yet), and a net whose new guides
+still reach more than 40 um beyond its old ones and its pins gets the old
+ones back, where they hold every pin. Each pass counts the nets whose
+wire is longer than 2.5 times the half perimeter of their pins plus 300 um
+(35 and 33 after r35's first and second passes, none in the base).
+Routing those again within the box of their pins left none, but ran some
+of them across u_coef_ram1, which lies between their pins, so they are only
+counted. And each pass's router runs up to 24 iterations instead of 14,
+since the revision's third pass still shed 13 to 20% of its markers an
+iteration at the 14th (169 left in run r36's trial c2).
 
 10 Band-power revision
 ======================
@@ -1101,12 +1140,22 @@ the area when placed and 77% after the repairs and antenna diodes (base:
 floorplan at 85% of its target density (section 8.3): detailed routing then
 ended at 456 markers, the first ECO pass left 175 and the second 29 (run
 r35, trial p85). On that layout the third pass stopped in its repair of
-setup with the resizer's error RSZ-0074 on a net that the second pass had
-rebuffered, and no change tried in r35 (the move sequence without
-rebuffering, dont-touch on the net and its driver, a fresh global route
-before the repair, none during it) got past it. The revision's routed
-layout, hand-off views and sign-off are therefore not built, and it is not
-signed off.
+setup with the resizer's error RSZ-0074 (run r35). Run r36 traced that
+stop to the resizer's rebuffering trees, which it takes from global routes
+that an ECO session holds only for the nets it has changed, and the
+revision's passes now repair setup without rebuffering or buffer removal,
+put a repeater on the far clock feed of the output reorder, keep a net's
+pre-route guides where the incremental global route would take it far off
+them, route the ripped-up nets again by a plain global route, and route up
+to 24 iterations (section 9.4). Third passes on p85's
+second pass then ran through; the sign-off of one (trial c3, with an
+approach to detoured nets that is no longer used) met setup at every mode
+and corner and every slew and load limit, and failed on hold (-0.030 ns),
+the clk port-register skew (0.752 ns against 0.5 ns), router shorts across
+u_coef_ram1, LVS, the DRC deck and 18 antenna nets. A layout of the present
+settings had not reached sign-off when run r36's record was written. The
+revision's routed layout, hand-off views and sign-off are therefore not
+built, and it is not signed off.
 
 The outline of the specification's goal (die area at most 2,990,000 um2) did
 not fit the global route estimate in three arrangements (runs r09, r24 and

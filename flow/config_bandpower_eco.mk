@@ -53,6 +53,17 @@ export FCF_ECO_FEED_REPEAT_UM = 800
 export FCF_ECO_DETOUR_FACTOR  = 2.5
 export FCF_ECO_GUIDE_REACH_UM = 40
 
+# The incremental global route of an ECO session counts the wires of the
+# nets that the pass has ripped up as still there. In the rehearsal of run
+# r36 the first pass with the settings above still left 35 detoured nets (as
+# p85's first pass without them), and its new clock feed clk_feed_0 got
+# 2,922 um of wire for pins 640 um apart, with guides down to y 48 um. A
+# plain global route after the incremental one routes the ripped-up nets
+# afresh with their old wires gone (fcf_eco.tcl, fcf_eco_antenna.tcl): in a
+# probe it gave four of p85's detoured nets guides near their pins. No pass
+# has run with it yet.
+export FCF_ECO_GLOBAL_REROUTE = 1
+
 # ------------------------------------------------------------------------------
 # Router iterations of a pass
 # ------------------------------------------------------------------------------

@@ -534,6 +534,19 @@ if {[env_var_exists_and_non_empty FCF_ECO_GUIDE_REACH_UM]} {
 
 global_route -end_incremental
 
+# With FCF_ECO_GLOBAL_REROUTE set, a plain global route follows, which routes
+# every net without wires (those ripped up above and the repairs' new nets)
+# afresh, now that their old wires are gone. A probe on trial p85's second
+# pass (run r36) routed four detoured nets so: u_engine/u_transform/net8898
+# got guides within x 1,256 to 1,691 um and y 476 to 1,035 um, against the
+# incremental route's x 1,256 to 2,132 um and y 41 to 1,118 um, and the
+# router left every net with wires alone. The route is not timing-driven
+# (no critical nets): with the session's timing loaded, the router's slack
+# estimate of every net held trial c5 for more than five minutes.
+if {[env_var_exists_and_non_empty FCF_ECO_GLOBAL_REROUTE] && $::env(FCF_ECO_GLOBAL_REROUTE)} {
+    global_route -allow_congestion -critical_nets_percentage 0
+}
+
 proc fcf_replace_guides {net guides} {
     foreach guide [$net getGuides] {
         odb::dbGuide_destroy $guide

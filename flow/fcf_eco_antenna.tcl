@@ -473,6 +473,12 @@ puts "fcf eco antenna: $changed_cells cells changed, [dict size $changed_nets] n
 
 global_route -end_incremental
 
+# With FCF_ECO_GLOBAL_REROUTE set, a plain global route then routes the nets
+# without wires afresh, as in fcf_eco.tcl, and not timing-driven.
+if {[env_var_exists_and_non_empty FCF_ECO_GLOBAL_REROUTE] && $::env(FCF_ECO_GLOBAL_REROUTE)} {
+    global_route -allow_congestion -critical_nets_percentage 0
+}
+
 # ------------------------------------------------------------------------------
 # Detailed route and pin access
 # ------------------------------------------------------------------------------

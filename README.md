@@ -33,20 +33,44 @@ Since then (run r35, runs/r35_bandpower_density_limits.rst) the revision's
 global placement keeps that part of the floorplan at 85% of its target
 density. In trial p85 of r35, at this setting, detailed routing ended at 456
 markers (10 of them there, against 170), the first ECO pass left 175 (r34:
-512) and the second 29 (r34: 397). The third pass stopped in its repair of
-setup with the resizer's RSZ-0074 on one net that the second pass had
-rebuffered, both with the stock move sequence and without rebuffering, so
-the revision's layout does not reach its views and sign-off yet. The next
-release run is a `make signoff` from a clean checkout once that stop is
-resolved.
+512) and the second 29 (r34: 397), and the third stopped with the
+resizer's RSZ-0074.
+
+Run r36 (runs/r36_bandpower_eco_detours.rst) found that stop's cause (the
+resizer builds rebuffering trees from global routes that an ECO session
+holds only for the nets it has changed) and changed the revision's ECO
+passes (flow/config_bandpower_eco.mk): setup repair without rebuffering, a
+clock repeater on the far feed of the output reorder, pre-route guides kept
+where the incremental global route would detour a net, a plain global route
+of the ripped-up nets after the incremental one (added last, not yet run in
+a whole pass), 24 router iterations, and antenna rounds that run again
+after DRT-1231. Third passes
+on p85's second pass now run through. The sign-off of one of them (trial
+c3, whose detoured nets were routed again in the box of their pins, which
+is no longer done) met setup at every mode and corner (+0.091 ns func at ss)
+and had no pin over a slew or load limit, but failed on hold (-0.030 ns at
+tt, 4 endpoints), the clk port-register skew (0.752 ns), its router's
+shorts across u_coef_ram1, LVS, the DRC deck and 18 antenna nets. A
+rehearsal of the revision's part of `make signoff` from a clean clone at
+7 threads (commit a319322, ECO settings of 5189eda) repeated p85's detailed
+route exactly (456 markers). Its first ECO pass ended at 161 markers but
+still left 35 detoured nets, a detoured clock feed and -1.387 ns of setup
+at ss (a probe with sign-off's extraction), which led to the plain global
+route; the rehearsal was then stopped. The revision's routed layout, views
+and sign-off are therefore still not built. The next release run is a
+`make signoff` from a clean checkout.
 
 ## Targets and results
 
 Base figures come from run r34 at commit 586a39f (sign-off of the release
 folder's base; its layout equals r32's and r29's). Band-power figures come
-from runs r30 and r31 (placement and global route), r32, r34 and r35 (trial
+from runs r30 and r31 (placement and global route), r32, r34, r35 (trial
 p85 at commit 3270592 with the density limit that commit 82b523c adopted,
-and the sign-off of its second ECO pass), as named in each cell. Bench figures come from `signoff run ... --only
+and the sign-off of its second ECO pass) and r36 (third ECO passes on
+p85's second pass, the sign-off of trial c3, which ran the ECO script of
+commit a319322 with its settings on the command line, and a rehearsal of the
+revision's layout from a clean clone of commit a319322 with the ECO
+settings of 5189eda), as named in each cell. Bench figures come from `signoff run ... --only
 bench,coverage,mutants`. Paths through the SRAMs rest on the typical view
 scaled to each corner and are estimates.
 
@@ -57,19 +81,19 @@ scaled to each corner and are estimates.
 | Standard cells | about 36,000 | 43,907 (r34) | 50,529 (r27, r32); unit 5,374 cells and 32,534 um2 synthesized, against an estimate of 3,000 cells |
 | Coverage, lines and branches | 90% | 99.5%, 99.1% (r34) | 99.59%, 99.23% (bandpower-function) |
 | Mutants caught | 85%, 70% | 27 of 30, 18 of 20 (r34) | 28 of 30, 18 of 20 (bandpower-function) |
-| Setup at ss, routed (sign-off) | 0 ns | +0.267 ns func, +1.086 ns shift (r34) | after the second ECO pass -0.732 ns func, +0.286 ns shift (r35, p85), open |
-| Hold at ff, routed (sign-off) | 0 ns | +0.050 ns (r34) | after the second ECO pass +0.043 ns (r35, p85) |
-| Insertion delay of clk at ss | 3.5 ns | 2.993 ns (own check, mean 2.696; tt 1.676, ff 1.094) (r32, whose layout r34 repeats) | after the second ECO pass mean 2.974 ns, latest 3.61 ns, port-register skew 0.636 ns against sign-off's 0.5 ns (r35, p85); own check open |
-| Clock-pin slew at tt | 150 ps | 112 ps (r32) | 121.7 ps before the ECO passes (r32) |
+| Setup at ss, routed (sign-off) | 0 ns | +0.267 ns func, +1.086 ns shift (r34) | after a third ECO pass and one antenna round +0.091 ns func, +0.320 ns shift (r36, trial c3); after the second pass -0.732 ns func (r35, p85); open until a layout to sign off exists |
+| Hold at ff, routed (sign-off) | 0 ns | +0.050 ns (r34) | after a third ECO pass and one antenna round -0.026 ns at ff and -0.030 ns at tt, 4 to 6 endpoints in u_registers (r36, trial c3), open |
+| Insertion delay of clk at ss | 3.5 ns | 2.993 ns (own check, mean 2.696; tt 1.676, ff 1.094) (r32, whose layout r34 repeats) | after a third ECO pass with the feed repeater at the gates' centre mean 2.964 ns, skid registers 3.716 ns, port-register skew 0.752 ns against sign-off's 0.5 ns (r36, trial c3; r35's second pass 0.636 ns); the repeater now stands halfway, not yet measured; own check open |
+| Clock-pin slew at tt | 150 ps | 112 ps (r32) | 122.3 ps after a third ECO pass (r36, trial c3); 121.7 ps before the ECO passes (r32) |
 | Global route overflow | none | none (r34) | none (r31, r32, r34) |
-| Detailed route | clean | clean (r34) | 456 markers after detailed routing, 175 after the first ECO pass, 29 after the second; the third pass stops with RSZ-0074 (r35, p85), open |
-| LVS, the kit's DRC deck, antennas | clean, none | clean, none (r34) | after the second ECO pass 3 LVS shorts, 3 deck spacing errors, 220 antenna nets, which the third pass repairs (r35, p85), open |
+| Detailed route | clean | clean (r34) | 456 markers after detailed routing (r35 p85, and the r36 rehearsal at 7 threads), 161 after the first ECO pass with 24 iterations (r36 rehearsal); sign-off found 488 router markers on trial c3 (r36), open |
+| LVS, the kit's DRC deck, antennas | clean, none | clean, none (r34) | after a third ECO pass and one antenna round 8 LVS shorts, 4,084 faults at u_coef_ram1's edge, 384 deck errors, 18 antenna nets (r36, trial c3), open |
 | Utilization | about 43% base, 46% revision | 27.6% (r32), open | 31.4% placed (r32), open |
 | Die area (goal) | 2,990,000 um2 | 3,531,064 um2 (r34), open | the base's outline, open |
 | Outline aspect, pins by side | about 1.3:1; west, east, south | 1.30; 34, 36, 104, none north (r32) | the base's (frozen check, r32 placed database) |
-| Static IR drop per rail | 3% | 0.057% (estimate, r34) | 0.057% before the ECO passes (estimate, r32) |
-| Power at the workload | none | 142 mW (estimate, r34) | 144 mW before the ECO passes (estimate, r32) |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: only the die area goal open (r34) | SIGNOFF FAIL after the second ECO pass, 22 passed; failed routing, antenna, drc, lvs, slack, clocks, electrical (135 pins over the slew limit at ss) and record (r35, p85); open |
+| Static IR drop per rail | 3% | 0.057% (estimate, r34) | 0.057% after a third ECO pass (estimate, r36, trial c3) |
+| Power at the workload | none | 142 mW (estimate, r34) | 144 mW after a third ECO pass (estimate, r36, trial c3) |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: only the die area goal open (r34) | SIGNOFF FAIL after a third ECO pass and one antenna round, 23 passed; failed routing, antenna, drc, lvs, slack (hold), clocks (port-register skew) and record (r36, trial c3; not a layout to sign off); open |
 
 Base sign-off by mode and corner (r34, printed by scripts/signoff_table.py
 from the sign-off report):
@@ -113,11 +137,18 @@ Open, each listed with its figure in signoff/pending:
   overflow of 36,677; the band-power netlist 49,664 there).
 - POINTS_PER_CYCLE values 2 and 3 (not built).
 
-Not done yet: the band-power revision's third ECO pass, which stops with
-the resizer's RSZ-0074 on the layout of r35's trial p85, and after it the
-revision's clean route, its setup, slew and clock skew in sign-off, its
-hand-off views, its row in runs/signoff.csv and its sign-off; and release
-1.0.
+Not done yet: the band-power revision's clean route (the third ECO pass
+now runs, but no layout of the present settings has reached sign-off), its
+hold and clk port-register skew in sign-off (misses of -0.030 ns and 0.752
+ns on trial c3 of r36), antenna nets, LVS and the DRC deck, its hand-off
+views, its row in runs/signoff.csv and its sign-off; and release 1.0.
+
+Since r34 the base's ECO scripts (flow/fcf_eco.tcl, fcf_eco_route.tcl,
+fcf_eco_antenna.tcl, backend.mk) gained the revision's options, each off
+unless the revision's settings name it, and the retry of an antenna round
+that stops with DRT-1231, which the base's rounds never met in r32 or r34.
+The base's layout was not rebuilt at commits after 586a39f; its figures
+above are r34's.
 
 ## Tools
 
