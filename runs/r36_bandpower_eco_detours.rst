@@ -296,7 +296,7 @@ plain route therefore runs with no critical nets, and c5 started again at
 of the 702 nets to route again got their pre-pass guides back (the plain
 route's reached more than 40 um beyond them) and 20 more had new guides
 beyond the reach whose old guides missed a pin. c5's router was running
-when this record was written; the stop of the session ends it.
+when this record was written and had not ended.
 
 Not tested, and left open
 =========================
