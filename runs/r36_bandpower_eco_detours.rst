@@ -295,8 +295,10 @@ plain route therefore runs with no critical nets, and c5 started again at
 14:10. In that run the plain route ended within seconds, after which 188
 of the 702 nets to route again got their pre-pass guides back (the plain
 route's reached more than 40 um beyond them) and 20 more had new guides
-beyond the reach whose old guides missed a pin. c5's router was running
-when this record was written and had not ended.
+beyond the reach whose old guides missed a pin. c5's router stood at
+8,254, 2,827, 2,289, 1,226 and 843 markers at iterations 0 to 4 (c4, the
+same pass without the plain route: 10,024, 4,791, 4,224, 2,511 and 1,717),
+and had not ended when this record was written.
 
 Not tested, and left open
 =========================
