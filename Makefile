@@ -54,7 +54,7 @@ synth: bandpower-src
 endif
 
 .PHONY: test ci cases model-check xcheck bench function early floorplan-check macro-reset-check signoff own-checks \
-        layout signoff-revision bandpower-src bandpower-bench bandpower-place bandpower-function
+        layout signoff-revision bandpower-src bandpower-bench bandpower-full-scale bandpower-place bandpower-function
 
 # ------------------------------------------------------------------------------
 # Model and vectors
@@ -111,6 +111,10 @@ bandpower-src:
 bandpower-bench: bandpower-src
 	$(SIGNOFF) run signoff/fcf_bandpower.toml --only lock,design,bench --out build/signoff/bandpower_bench
 
+# Sums with bits 30 to 35 set, which only a forced tap reaches, on the RTL
+bandpower-full-scale: bandpower-src
+	$(PYTHON) scripts/run_full_scale.py --out build/full_scale
+
 # The revision's synthesis and placement, with its floorplan check
 bandpower-place:
 	$(MAKE) --no-print-directory REVISION=bandpower floorplan-check
@@ -122,7 +126,7 @@ bandpower-function: bandpower-src
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: model-check xcheck function bandpower-bench place early floorplan-check macro-reset-check bandpower-place
+ci: model-check xcheck function bandpower-bench bandpower-full-scale place early floorplan-check macro-reset-check bandpower-place
 
 test: ci
 

@@ -741,8 +741,9 @@ depend on the rounding and saturation of the forward stages.
 
 A consequence for verification is that an interval of real blocks stays
 below about 2^29, so bits 30 to 35 of every sum, and with them every HIGH
-word, read 0 in every test. A stuck bit there cannot be seen at the ports,
-and a report that split LOW from HIGH could not be seen either.
+word, read 0 whatever the ports do. A stuck bit there cannot be seen at the
+ports, and a report that split LOW from HIGH could not be seen either. The
+full-scale test of section 10.8 reaches these bits by forcing the tap.
 
 10.4 Intervals
 --------------
@@ -1035,6 +1036,41 @@ p0 to p5                           Before it, the report may arrive at p3 or p4
                                    with DONE set and no ABOVE bit (interface,
                                    section 6.2)
 =================================  ===============================================
+
+Sums from 2^29 up are tested by a white-box build of the revision's bench
+(make bandpower-full-scale), which runs on the RTL alone. It forces the 80
+wires of the tap so that every I and Q field of a butterfly carries one
+value v per channel, which gives S(c) = 256 x 256 x 2 v^2 over an interval
+of 256 blocks. Input is zero at full rate, with all four channels enabled,
+edge bins 0 to 255 and BLOCKS 255. The three intervals and their expected
+results are listed below, with ABOVE given from channel 3 down to channel 0.
+THRESHOLD is S(0)[35:4] in the first two intervals and S(1)[35:4] + 1 in the
+third, so a sum above 2^32 meets THRESHOLD exactly in the first two and
+misses it by one in the third.
+
+========  ====================  ================================================  =====
+Interval  v, channels 0 to 3    S(c), channels 0 to 3                             ABOVE
+========  ====================  ================================================  =====
+1         -512 in each          0x8_0000_0000 in each                             1111
+2         -419, 299, -457, 229  0x5_5B92_0000, 0x2_BA72_0000, 0x6_5FA2_0000,      0101
+                                0x1_99B2_0000
+3         -293, 421, -233, 459  0x2_9EB2_0000, 0x5_68B2_0000, 0x1_A822_0000,      1000
+                                0x6_6DF2_0000
+========  ====================  ================================================  =====
+
+Every channel thus has each of bits 30 to 35 set in one interval and clear in
+another, and the four HIGH words differ in the last two intervals. After each
+report the test clears POWER_STATUS, checks that each HIGH word still holds
+the copy of its channel's last LOW read, reads the four LOW words and then
+the HIGH words in reverse order, and reads POWER_STATUS again (interface,
+section 4.7). In copies of the RTL with one fault each (bit 33 of every
+accumulator, bit 30 of channel 2's held result, bit 31 of every LOW word or
+bit 35 of every HIGH copy stuck at 0, HIGH words read from the live result,
+or the compare on bits [31:4] alone) the test failed and the sign-off bench
+passed. The sign-off bench cannot carry this test, because it must stay at
+the ports and also runs on netlists. Nor can the sign-off mutant check, which
+simulates the RTL flattened and without internal names, so its count does not
+include the test.
 
 11 Verification
 ===============

@@ -165,10 +165,12 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's self-check, the four-state check, the lock, design,
-bench, coverage and mutant checks, the band-power revision's bench, the base
+bench, coverage and mutant checks, the band-power revision's bench and its
+full-scale test (sums with bits 30 to 35 set, through a forced tap), the base
 flow through placement with the early sign-off run, the floorplan and macro
 reset checks, and the band-power revision's synthesis and placement with its
-floorplan check (11 to 13 minutes at FLOW_CORES=2 to 4 on this machine).
+floorplan check (11 to 13 minutes at FLOW_CORES=2 to 4 on this machine,
+and about 2.5 more for the full-scale test).
 
 `make signoff` builds both revisions to GDS side by side (FLOW_CORES threads
 for the base, BANDPOWER_CORES for the revision), writes each one's hand-off
@@ -180,6 +182,7 @@ the flow takes REVISION=base (the default) or REVISION=bandpower: `make place`,
 `make flow-congestion`, `make route`, `make eco` (all three ECO passes),
 `make views`, `make signoff-revision`. Other targets: `make cases`
 (regenerates tests/cases from the model), `make bench`, `make bandpower-src`,
-`make bandpower-function` (the revision's bench, coverage and mutant checks)
-and `make bandpower-place`. A stage reruns only when the content of its
+`make bandpower-function` (the revision's bench, coverage and mutant checks),
+`make bandpower-full-scale` (specification, section 10.8) and
+`make bandpower-place`. A stage reruns only when the content of its
 inputs changes.
