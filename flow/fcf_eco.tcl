@@ -46,6 +46,30 @@ foreach inst [$block getInsts] {
 # Repair
 # ------------------------------------------------------------------------------
 
+# With FCF_ECO_GUIDE_REACH_UM set, every signal net's guides are kept as the
+# source database holds them, for the guide check before the router (below).
+proc fcf_guide_list {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isConnectedToTerm] [$guide isJumper] [$guide isCongested]]
+    }
+    return $guides
+}
+
+set old_guides {}
+if {[env_var_exists_and_non_empty FCF_ECO_GUIDE_REACH_UM]} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set guides [fcf_guide_list $net]
+        if {[llength $guides] > 0} {
+            dict set old_guides [$net getName] $guides
+        }
+    }
+}
+
 source $::env(FCF_FLOW)/fcf_route_pre.tcl
 remove_fillers
 global_route -start_incremental
@@ -504,32 +528,32 @@ dict for {name net} $changed_nets {
 }
 puts "fcf eco: $changed_cells cells changed, [dict size $changed_nets] nets to route again"
 
-# With FCF_ECO_GUIDE_REACH_UM set, the guides of each net to be routed again
-# are kept as they stand before the incremental global route. That route
-# counts the wires of the nets that this pass has just ripped up as still
-# there (a probe on trial p85's first pass: the free met1 to met4 capacity
-# rose only when the wires were destroyed before -start_incremental), and
-# it gave some of the nets that the repairs had touched guides far off their
-# pins: in the second pass of trial p85, u_engine/u_transform/net8898 (pins
-# 421 um apart) went from guides within x 973 to 1,270 um to guides reaching
-# x 2,132 and y 41 um, and its wire from 1,298 to 3,667 um. Where a net's new
-# guides reach more than FCF_ECO_GUIDE_REACH_UM beyond its old guides and
-# its pins, and the old guides still hold every pin, the old guides are put
-# back.
-set old_guides {}
+# With FCF_ECO_GUIDE_REACH_UM set, a net to be routed again whose new guides
+# reach more than FCF_ECO_GUIDE_REACH_UM beyond its guides in the source
+# database and its pins gets the old guides back (below), where every pin
+# lies in them or within that reach of one of them. The incremental global route counts the
+# wires of the nets that this pass has just ripped up as still there (a
+# probe on trial p85's first pass: the free met1 to met4 capacity rose only
+# when the wires were destroyed before -start_incremental), and it gave some
+# of the nets that the repairs had touched guides far off their pins: in the
+# second pass of trial p85, u_engine/u_transform/net8898 (pins 421 um apart)
+# went from guides within x 973 to 1,270 um to guides reaching x 2,132 and y
+# 41 um, and its wire from 1,298 to 3,667 um. The old guides are taken from
+# the source, before the repairs, because the repairs' own incremental route
+# rewrites the guides of some nets whose pins stay as they were. In run
+# r37's rehearsal, 46 of the first pass's 52 detoured nets had their source
+# pins and far guides, while a probe that ripped up the same nets with no
+# repair gave net8898 and net5029 their source guides back (net8898: x 1,028
+# to 1,269 um, against x 510 to 1,621 um in the pass). The count of nets
+# whose guides differ from the source's when the check runs is printed.
 if {[env_var_exists_and_non_empty FCF_ECO_GUIDE_REACH_UM]} {
+    set rewritten 0
     dict for {name net} $changed_nets {
-        set guides {}
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-                [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                [$guide isConnectedToTerm] [$guide isJumper] [$guide isCongested]]
-        }
-        if {[llength $guides] > 0} {
-            dict set old_guides $name $guides
+        if {[dict exists $old_guides $name] && [fcf_guide_list $net] ne [dict get $old_guides $name]} {
+            incr rewritten
         }
     }
+    puts "fcf eco: [dict size $changed_nets] nets to route again, $rewritten of them with guides rewritten by the repairs"
 }
 
 global_route -end_incremental
@@ -562,9 +586,11 @@ proc fcf_replace_guides {net guides} {
 if {[env_var_exists_and_non_empty FCF_ECO_GUIDE_REACH_UM]} {
     set reach [expr {round($::env(FCF_ECO_GUIDE_REACH_UM) * $dbu)}]
     set restored 0
+    set stretched_nets 0
     set uncovered 0
-    dict for {name guides} $old_guides {
-        set net [dict get $changed_nets $name]
+    dict for {name net} $changed_nets {
+        if {![dict exists $old_guides $name]} continue
+        set guides [dict get $old_guides $name]
         set points [fcf_net_points $net]
         set old_boxes [lmap item $guides {lrange $item 2 5}]
         lassign [fcf_extent [concat $old_boxes $points]] ax0 ay0 ax1 ay1
@@ -577,21 +603,34 @@ if {[env_var_exists_and_non_empty FCF_ECO_GUIDE_REACH_UM]} {
         lassign [fcf_extent $new_boxes] nx0 ny0 nx1 ny1
         if {$nx0 >= $ax0 - $reach && $ny0 >= $ay0 - $reach &&
             $nx1 <= $ax1 + $reach && $ny1 <= $ay1 + $reach} continue
+        # A pin outside the old guides but within the reach of one of them
+        # (a resized or new cell) gets that guide stretched over it, grown
+        # by the guide's narrow side.
         set covered 1
+        set stretched 0
         foreach point $points {
             lassign $point x y
-            set inside 0
-            foreach box $old_boxes {
-                lassign $box bx0 by0 bx1 by1
-                if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
-                    set inside 1
-                    break
+            set nearest ""
+            set distance Inf
+            foreach item $guides {
+                lassign $item layer via_layer bx0 by0 bx1 by1
+                set d [expr {max($bx0 - $x, $x - $bx1, $by0 - $y, $y - $by1, 0)}]
+                if {$d < $distance} {
+                    set distance $d
+                    set nearest $item
                 }
             }
-            if {!$inside} {
+            if {$distance == 0} continue
+            if {$distance > $reach} {
                 set covered 0
                 break
             }
+            lassign $nearest layer via_layer bx0 by0 bx1 by1
+            set grow [expr {min($bx1 - $bx0, $by1 - $by0)}]
+            lappend guides [list $layer $via_layer \
+                [expr {min($bx0, $x - $grow)}] [expr {min($by0, $y - $grow)}] \
+                [expr {max($bx1, $x + $grow)}] [expr {max($by1, $y + $grow)}] 1 0 0]
+            set stretched 1
         }
         if {!$covered} {
             incr uncovered
@@ -599,8 +638,9 @@ if {[env_var_exists_and_non_empty FCF_ECO_GUIDE_REACH_UM]} {
         }
         fcf_replace_guides $net $guides
         incr restored
+        incr stretched_nets $stretched
     }
-    puts "fcf eco: $restored nets given back their guides of before the global route, $uncovered with guides beyond the reach whose old guides miss a pin"
+    puts "fcf eco: $restored nets given back their guides of before the global route ($stretched_nets of them stretched over a pin), $uncovered with guides beyond the reach whose old guides miss a pin"
 }
 
 # ------------------------------------------------------------------------------
