@@ -255,8 +255,33 @@ if {[env_var_exists_and_non_empty FCF_ECO_FEED_REPEAT_UM]} {
         }
         set mid_x [expr {round(($driver_x + $sum_x / [llength $gates]) / 2.0)}]
         set mid_y [expr {round(($driver_y + $sum_y / [llength $gates]) / 2.0)}]
+
+        # With the source's guides kept, the repeater stands at the centre of
+        # the feed's guide nearest to halfway, so that it lies on the feed's
+        # old route, and its new net takes the feed's guides (run r37: off
+        # that route, the first pass routed the feed up to the repeater in
+        # 4,614 um of wire, for pins 525 um apart).
+        set feed_name [$net getName]
+        if {[dict exists $old_guides $feed_name]} {
+            set distance Inf
+            foreach item [dict get $old_guides $feed_name] {
+                lassign $item layer via_layer x0 y0 x1 y1
+                set x [expr {($x0 + $x1) / 2}]
+                set y [expr {($y0 + $y1) / 2}]
+                set d [expr {abs($x - $mid_x) + abs($y - $mid_y)}]
+                if {$d < $distance} {
+                    set distance $d
+                    set location [list $x $y]
+                }
+            }
+            lassign $location mid_x mid_y
+        }
         set name [fcf_clock_buffer $block $split_master $net $sinks eco_clock_feed eco_clock_feed_net \
             [list $mid_x $mid_y]]
+        if {[dict exists $old_guides $feed_name]} {
+            set leaf [[[$block findInst $name] findITerm X] getNet]
+            dict set old_guides [$leaf getName] [dict get $old_guides $feed_name]
+        }
         puts "fcf eco: [$net getName] [llength $gates] gates beyond $::env(FCF_ECO_FEED_REPEAT_UM) um moved to $name"
         incr feed_added
     }
@@ -528,34 +553,21 @@ dict for {name net} $changed_nets {
 }
 puts "fcf eco: $changed_cells cells changed, [dict size $changed_nets] nets to route again"
 
-# With FCF_ECO_GUIDE_REACH_UM set, a net to be routed again whose new guides
-# reach more than FCF_ECO_GUIDE_REACH_UM beyond its guides in the source
-# database and its pins gets the old guides back (below), where every pin
-# lies in them or within that reach of one of them. The incremental global route counts the
+# With FCF_ECO_GUIDE_REACH_UM set, every net whose new guides reach more
+# than FCF_ECO_GUIDE_REACH_UM beyond its guides in the source database and
+# its pins gets the old guides back (below), where every pin lies in them or
+# within that reach of one of them. The incremental global route counts the
 # wires of the nets that this pass has just ripped up as still there (a
 # probe on trial p85's first pass: the free met1 to met4 capacity rose only
 # when the wires were destroyed before -start_incremental), and it gave some
 # of the nets that the repairs had touched guides far off their pins: in the
 # second pass of trial p85, u_engine/u_transform/net8898 (pins 421 um apart)
 # went from guides within x 973 to 1,270 um to guides reaching x 2,132 and y
-# 41 um, and its wire from 1,298 to 3,667 um. The old guides are taken from
-# the source, before the repairs, because the repairs' own incremental route
-# rewrites the guides of some nets whose pins stay as they were. In run
-# r37's rehearsal, 46 of the first pass's 52 detoured nets had their source
-# pins and far guides, while a probe that ripped up the same nets with no
-# repair gave net8898 and net5029 their source guides back (net8898: x 1,028
-# to 1,269 um, against x 510 to 1,621 um in the pass). The count of nets
-# whose guides differ from the source's when the check runs is printed.
-if {[env_var_exists_and_non_empty FCF_ECO_GUIDE_REACH_UM]} {
-    set rewritten 0
-    dict for {name net} $changed_nets {
-        if {[dict exists $old_guides $name] && [fcf_guide_list $net] ne [dict get $old_guides $name]} {
-            incr rewritten
-        }
-    }
-    puts "fcf eco: [dict size $changed_nets] nets to route again, $rewritten of them with guides rewritten by the repairs"
-}
-
+# 41 um, and its wire from 1,298 to 3,667 um. The check covers every net, not
+# only those routed again: in run r37's first pass net8898 and the other
+# nets that ended detoured still had their wires and source guides when the
+# global routes began, and left them with new guides far off (the router
+# then followed those guides), since the repairs had touched them.
 global_route -end_incremental
 
 # With FCF_ECO_GLOBAL_REROUTE set, a plain global route follows, which routes
@@ -588,9 +600,10 @@ if {[env_var_exists_and_non_empty FCF_ECO_GUIDE_REACH_UM]} {
     set restored 0
     set stretched_nets 0
     set uncovered 0
-    dict for {name net} $changed_nets {
-        if {![dict exists $old_guides $name]} continue
-        set guides [dict get $old_guides $name]
+    set moved_wired 0
+    dict for {name guides} $old_guides {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [fcf_guide_list $net] eq $guides} continue
         set points [fcf_net_points $net]
         set old_boxes [lmap item $guides {lrange $item 2 5}]
         lassign [fcf_extent [concat $old_boxes $points]] ax0 ay0 ax1 ay1
@@ -639,8 +652,11 @@ if {[env_var_exists_and_non_empty FCF_ECO_GUIDE_REACH_UM]} {
         fcf_replace_guides $net $guides
         incr restored
         incr stretched_nets $stretched
+        if {![dict exists $changed_nets $name]} {
+            incr moved_wired
+        }
     }
-    puts "fcf eco: $restored nets given back their guides of before the global route ($stretched_nets of them stretched over a pin), $uncovered with guides beyond the reach whose old guides miss a pin"
+    puts "fcf eco: $restored nets given back their guides of before the global route ($stretched_nets of them stretched over a pin, $moved_wired not routed again by this pass), $uncovered with guides beyond the reach whose old guides miss a pin"
 }
 
 # ------------------------------------------------------------------------------
