@@ -129,7 +129,11 @@ detailed route, LVS and DRC deck, no antenna net and no pin over a slew, load
 or fanout limit. The band-power revision's RTL and bench pass the bench,
 coverage and mutant checks on their own configuration, and its flow targets
 (`REVISION=bandpower`) place and globally route it with no overflow and with
-setup and hold met (r30, r31).
+setup and hold met (r30, r31). The unit's sum bits 30 to 35, HIGH words and
+compare above 2^32, which no input at the ports reaches, are tested by a
+white-box run with a forced tap (`make bandpower-full-scale`, specification,
+section 10.8), outside sign-off's bench and mutant checks; six faults put
+into copies of the RTL each failed it.
 
 Open, each listed with its figure in signoff/pending:
 - The die area goal and utilization, since the freeze outline did not fit the
@@ -146,9 +150,10 @@ views, its row in runs/signoff.csv and its sign-off; and release 1.0.
 Since r34 the base's ECO scripts (flow/fcf_eco.tcl, fcf_eco_route.tcl,
 fcf_eco_antenna.tcl, backend.mk) gained the revision's options, each off
 unless the revision's settings name it, and the retry of an antenna round
-that stops with DRT-1231, which the base's rounds never met in r32 or r34.
-The base's layout was not rebuilt at commits after 586a39f; its figures
-above are r34's.
+that stops with DRT-1231. In r37 the base's ECO passes and antenna rounds
+ran again at commit 73e9675 from r34's routed stages, and sign-off's record
+check found every figure equal to r34's (SIGNOFF OPEN, only the die area
+goal open). The base's figures above are r34's.
 
 ## Tools
 
