@@ -57,8 +57,22 @@ route exactly (456 markers). Its first ECO pass ended at 161 markers but
 still left 35 detoured nets, a detoured clock feed and -1.387 ns of setup
 at ss (a probe with sign-off's extraction), which led to the plain global
 route; the rehearsal was then stopped. The revision's routed layout, views
-and sign-off are therefore still not built. The next release run is a
-`make signoff` from a clean checkout.
+and sign-off are therefore still not built.
+
+Run r37 (runs/r37_bandpower_eco_guides.rst) continued that rehearsal with
+the plain global route. Its first pass still left 50 detoured nets (setup
+-2.613 ns at ss, hold -0.860 ns, clk port-register skew 1.635 ns and 281
+slew misses in a probe with sign-off's checks), because the global routes
+also moved the guides of nets that kept their wires and were not routed
+again, such as net8898, and the check that gives back guides looked only
+at the nets routed again. Since commit 5ffe04e every net whose guides moved
+far gets its source guides back, and the far-feed repeater stands on the
+feed's old route. Its first pass was still routing when this README was
+written (1,160 markers at the tenth iteration, against 202 before the
+change). The next release run is a `make signoff` from a clean checkout
+once the revision's passes reach a layout to sign off; at the present run
+times (detailed route 2 h 14 min and three passes of about 1 h at 7
+threads) it spans more than one session, resumed from its stage stamps.
 
 ## Targets and results
 
