@@ -144,9 +144,18 @@ beside the revision's passes (``make REVISION=base FLOW_CORES=8 layout``,
 global route 4.5 min, detailed route 35 min, ECO passes and antenna rounds
 to 18:16, then the views. The clone was moved from 01c6ccc to 5ffe04e while
 the base's first ECO pass ran (its hash is taken when the stage starts), so
-``make REVISION=base signoff-revision`` at 19:00 found the first pass's
-stamp stale and ran the three passes again. That sign-off had not ended
-when this record was written.
+``make REVISION=base FLOW_CORES=8 SIGNOFF_CORES=8 signoff-revision`` at
+18:25 found the first pass's stamp stale and ran the three passes and four
+antenna rounds again (to 19:20), then the views, sign-off (to 19:36) and
+own checks (to 19:38).
+
+    SIGNOFF OPEN fcf (not signed off): 29 passed; open: goals; not
+    applicable: frozen, rebuilt, levels, faults
+
+``record`` passed, so the base built from an empty folder at 5ffe04e has
+every figure of r34 (setup +0.26695 ns, hold +0.049814 ns, 43,907 cells,
+141.85 mW). Own checks: all passed but utilization (27.6%, pending), so the
+make stopped with an error at own-checks, as in r32 and r34.
 
 Not tested, and left open
 =========================

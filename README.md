@@ -167,7 +167,9 @@ unless the revision's settings name it, and the retry of an antenna round
 that stops with DRT-1231. In r37 the base's ECO passes and antenna rounds
 ran again at commit 73e9675 from r34's routed stages, and sign-off's record
 check found every figure equal to r34's (SIGNOFF OPEN, only the die area
-goal open). The base's figures above are r34's.
+goal open). The base built from an empty folder at commit 5ffe04e (8
+threads, r37) gave the same verdict and again every figure of r34. The
+base's figures above are r34's.
 
 ## Tools
 
