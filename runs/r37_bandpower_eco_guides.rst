@@ -131,9 +131,11 @@ Commit             Router, iterations 0 to 10
                    2,182, 1,160
 =================  ==============================================================
 
-Each iteration from the sixth on took 5 to 8 min at 7 threads, beside the
-base's build at 8. The pass had not ended when this record was written, so
-its detours, timing and markers are not known.
+Iterations 11 to 14 gave 876, 710, 579 and 470 markers (19:55). Each
+iteration from the sixth on took 5 to 15 min at 7 threads, beside the
+base's build at 8. The pass had not ended when this record was written and
+was stopped with the session, so its detours, timing and final markers are
+not known.
 
 Base from an empty folder at 5ffe04e
 ====================================
