@@ -57,17 +57,21 @@ ECO_RESULTS    = $(FLOW_WORK)/results/sky130hd/fcf/$(ECO_VARIANT)
 ECO_REPORTS    = $(FLOW_WORK)/reports/sky130hd/fcf/$(ECO_VARIANT)
 # A revision can name further settings of its ECO passes in FLOW_ECO_EXTRA.
 FLOW_ECO_EXTRA ?=
+# The first two passes run fcf_eco.tcl and what it calls; only the third
+# pass runs the antenna rounds (fcf_eco_antenna.tcl, fcf_extract.tcl), so a
+# change to those reruns the third pass alone.
 BACKEND_ECO_INPUTS = $(BACKEND_COMMON_INPUTS) \
 	$(FLOW_ECO_EXTRA) \
 	$(FLOW_ROOT)/flow/backend.mk \
 	$(FLOW_ROOT)/flow/fcf_eco.tcl \
 	$(FLOW_ROOT)/flow/fcf_detours.py \
 	$(FLOW_ROOT)/flow/fcf_eco_route.tcl \
-	$(FLOW_ROOT)/flow/fcf_eco_antenna.tcl \
-	$(FLOW_ROOT)/flow/fcf_extract.tcl \
 	$(FLOW_ROOT)/flow/fcf_pin_access.py \
 	$(FLOW_ROOT)/flow/fcf_edge_check.tcl \
 	$(FLOW_ROOT)/flow/fcf_route_final.tcl
+BACKEND_ECO_C_INPUTS = $(BACKEND_ECO_INPUTS) \
+	$(FLOW_ROOT)/flow/fcf_eco_antenna.tcl \
+	$(FLOW_ROOT)/flow/fcf_extract.tcl
 
 # A second pass (variant eco_b) starts from the first one's result. Its
 # router works only on the markers that a fresh check of the whole die finds
@@ -233,5 +237,5 @@ eco-b: eco-a
 		$(BACKEND_ECO_B_RUN))
 
 eco: eco-b
-	$(call flow_stage,eco_c,$(BACKEND_ECO_INPUTS),$(FLOW_STAMPS)/eco_b,$(ECO_C_RESULTS)/6_final.gds,\
+	$(call flow_stage,eco_c,$(BACKEND_ECO_C_INPUTS),$(FLOW_STAMPS)/eco_b,$(ECO_C_RESULTS)/6_final.gds,\
 		$(BACKEND_ECO_C_RUN))
