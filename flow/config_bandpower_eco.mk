@@ -26,6 +26,40 @@ export SKIP_BUFFER_REMOVAL = 1
 endif
 
 # ------------------------------------------------------------------------------
+# Nets routed again around the markers
+# ------------------------------------------------------------------------------
+
+# The base's passes also route again every net with a pin within 5 um of a
+# router marker (fcf_eco.tcl). In the revision's first pass that took 1,294
+# nets besides the 272 with markers, in the crowded channels where the
+# markers lie, and the global routes then gave many of them guides far off,
+# which the guide check below gives back. Run r38 ran the first pass at
+# commit 5ffe04e both ways on the same source (7 threads each): with the
+# neighbours, 1,793 nets were routed again, 186 given back their guides, and
+# the router stood at 3,301 markers at its sixth iteration; without them,
+# 499, 145 and 1,823, and the pass ended at 162 markers (most at the output
+# macros' edges) with 12 detoured nets (its source: 11). The revision's
+# passes therefore route again only the nets with markers and those of
+# changed cells.
+ifneq ($(filter eco eco_b eco_c,$(FLOW_VARIANT)),)
+export FCF_ECO_RIPUP_UM = 0
+endif
+
+# ------------------------------------------------------------------------------
+# Hold margin of the later passes
+# ------------------------------------------------------------------------------
+
+# Each pass repairs hold at the fast corner on the extraction of its source,
+# and the router and the antenna rounds then change the wires it judged.
+# Trial c3 of run r36 ended its third pass and one antenna round with hold
+# misses of -0.026 ns at ff and -0.030 ns at tt in sign-off (u_registers,
+# pclk, a direct register-to-register path), against the flow's margin of
+# 0.05 ns. The second and third passes repair hold to 0.1 ns.
+ifneq ($(filter eco_b eco_c,$(FLOW_VARIANT)),)
+export HOLD_SLACK_MARGIN = 0.1
+endif
+
+# ------------------------------------------------------------------------------
 # Far clock feeds
 # ------------------------------------------------------------------------------
 
