@@ -73,6 +73,18 @@ endif
 # ns, behind 1,846 um of feed wire.
 export FCF_ECO_FEED_REPEAT_UM = 800
 
+# In run r38 the first pass (trial t2) put that repeater on the feed's old
+# route, which runs north around u_coef_ram1, and left 1,594 um of feed wire
+# before it: the skid registers' clk stood at 3.598 ns at ss against a mean
+# of 2.961 ns (port-register skew 0.636 ns) and up to 3.644 ns (insertion
+# delay limit 3.5 ns). The third pass puts a second repeater halfway along
+# any clock feed whose wire from driver to its one load is longer than
+# 1,000 um (fcf_eco.tcl, fcf_feed_split.py). The first two passes run
+# without it, as in r38.
+ifneq ($(filter eco_c,$(FLOW_VARIANT)),)
+export FCF_ECO_FEED_WIRE_UM = 1000
+endif
+
 # ------------------------------------------------------------------------------
 # Detours
 # ------------------------------------------------------------------------------

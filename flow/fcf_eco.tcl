@@ -212,6 +212,19 @@ puts "fcf eco: $split_added clock buffers added"
 # and the skid registers at 3.716 ns against a mean of 2.964 ns; halfway
 # splits that wire in two. A repeater of an earlier pass is not counted as
 # a gate, so that a further pass leaves such a feed alone.
+# A feed repeater at location ({x y}, database units) driving the sinks of
+# net; its new net takes the feed's source guides, when they are kept.
+proc fcf_feed_repeater {block master net sinks location} {
+    global old_guides
+    set feed_name [$net getName]
+    set name [fcf_clock_buffer $block $master $net $sinks eco_clock_feed eco_clock_feed_net $location]
+    if {[dict exists $old_guides $feed_name]} {
+        set leaf [[[$block findInst $name] findITerm X] getNet]
+        dict set old_guides [$leaf getName] [dict get $old_guides $feed_name]
+    }
+    return $name
+}
+
 set feed_added 0
 if {[env_var_exists_and_non_empty FCF_ECO_FEED_REPEAT_UM]} {
     set feed_reach [expr {round($::env(FCF_ECO_FEED_REPEAT_UM) * $dbu)}]
@@ -276,17 +289,50 @@ if {[env_var_exists_and_non_empty FCF_ECO_FEED_REPEAT_UM]} {
             }
             lassign $location mid_x mid_y
         }
-        set name [fcf_clock_buffer $block $split_master $net $sinks eco_clock_feed eco_clock_feed_net \
-            [list $mid_x $mid_y]]
-        if {[dict exists $old_guides $feed_name]} {
-            set leaf [[[$block findInst $name] findITerm X] getNet]
-            dict set old_guides [$leaf getName] [dict get $old_guides $feed_name]
-        }
+        set name [fcf_feed_repeater $block $split_master $net $sinks [list $mid_x $mid_y]]
         puts "fcf eco: [$net getName] [llength $gates] gates beyond $::env(FCF_ECO_FEED_REPEAT_UM) um moved to $name"
         incr feed_added
     }
 }
 puts "fcf eco: $feed_added feed repeaters added"
+
+# With FCF_ECO_FEED_WIRE_UM set, a clock feed with one load (a feed repeater
+# of an earlier pass, or one gate) whose routed wire in the source runs
+# longer than that many microns from driver to load gets a clkbuf_16 at the
+# point halfway along that wire (fcf_feed_split.py), which then drives the
+# load, and its new net takes the feed's guides. In run r38 the first pass
+# left clk_feed_0 with 1,594 um of wire from the spine's buffer to the
+# repeater (around u_coef_ram1's north side, as in its source), 327 fF at
+# ss, a slew of 0.81 ns at the repeater, and the skid registers' clk at
+# 3.598 ns against a mean of 2.961 ns (port-register skew 0.636 ns, at most
+# 0.5 ns; insertion delay up to 3.644 ns, at most 3.5 ns).
+set feed_split 0
+if {[env_var_exists_and_non_empty FCF_ECO_FEED_WIRE_UM]} {
+    set split_file $::env(RESULTS_DIR)/eco_feed_split.txt
+    puts [exec openroad -python -exit $::env(FCF_FLOW)/fcf_feed_split.py $source_dir/6_final.odb \
+        $split_file $::env(FCF_ECO_FEED_WIRE_UM) 2>@1]
+    set file [open $split_file]
+    set split_lines [split [string trim [read $file]] "\n"]
+    close $file
+    foreach line $split_lines {
+        if {$line eq ""} continue
+        lassign $line feed_name x y length
+        set net [$block findNet $feed_name]
+        if {$net eq "NULL"} {
+            utl::error FLW 915 "ECO: feed $feed_name of fcf_feed_split.py not found"
+        }
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend sinks $iterm
+            }
+        }
+        set name [fcf_feed_repeater $block $split_master $net $sinks [list $x $y]]
+        puts "fcf eco: $feed_name $length um of wire, $name halfway along it"
+        incr feed_split
+    }
+}
+puts "fcf eco: $feed_split long feeds split"
 
 # ------------------------------------------------------------------------------
 # Macro outputs over their load limit
