@@ -99,6 +99,16 @@ endif
 export FCF_ECO_DETOUR_FACTOR  = 2.5
 export FCF_ECO_GUIDE_REACH_UM = 40
 
+# A pin beyond that reach but within 150 um of its net's old guides is
+# bridged to them (fcf_eco.tcl). In run r38 the second pass put a hold
+# buffer 96.5 um from the old guides of u_engine/u_transform/y_real[0][8],
+# which then kept the global routes' guides and got 4,000 um of wire for
+# pins 333 um apart (693 fF against 194 fF in sign-off). With the bridge
+# (trial t4, the same pass on the same source) that net was not detoured,
+# the router ended at 9 markers as before, and fcf_detours.py counted 12
+# detoured nets (13 without the bridge, 11 in the detailed route).
+export FCF_ECO_GUIDE_BRIDGE_UM = 150
+
 # The incremental global route of an ECO session counts the wires of the
 # nets that the pass has ripped up as still there. In the rehearsal of run
 # r36 the first pass with the settings above still left 35 detoured nets (as

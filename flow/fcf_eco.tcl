@@ -643,6 +643,20 @@ proc fcf_replace_guides {net guides} {
 
 if {[env_var_exists_and_non_empty FCF_ECO_GUIDE_REACH_UM]} {
     set reach [expr {round($::env(FCF_ECO_GUIDE_REACH_UM) * $dbu)}]
+    # With FCF_ECO_GUIDE_BRIDGE_UM set, a pin beyond the reach but within
+    # that many microns of an old guide is bridged to it, by the stretched
+    # guide and the same box on the next routing layer (above, or below
+    # met4), so that the router has both directions. In run r38 the second
+    # pass put the hold buffer hold9701 96.5 um from the old guides of
+    # u_engine/u_transform/y_real[0][8], in the channel north of
+    # u_coef_ram1; the net kept the global routes' guides around u_bank0 and
+    # u_bank1 and ended with 4,000 um of wire for pins 333 um apart (693 fF
+    # and a slew of 5.66 ns at ss in sign-off).
+    set bridge $reach
+    if {[env_var_exists_and_non_empty FCF_ECO_GUIDE_BRIDGE_UM]} {
+        set bridge [expr {round($::env(FCF_ECO_GUIDE_BRIDGE_UM) * $dbu)}]
+    }
+    set bridged 0
     set restored 0
     set stretched_nets 0
     set uncovered 0
@@ -680,15 +694,21 @@ if {[env_var_exists_and_non_empty FCF_ECO_GUIDE_REACH_UM]} {
                 }
             }
             if {$distance == 0} continue
-            if {$distance > $reach} {
+            if {$distance > $bridge} {
                 set covered 0
                 break
             }
             lassign $nearest layer via_layer bx0 by0 bx1 by1
             set grow [expr {min($bx1 - $bx0, $by1 - $by0)}]
-            lappend guides [list $layer $via_layer \
-                [expr {min($bx0, $x - $grow)}] [expr {min($by0, $y - $grow)}] \
-                [expr {max($bx1, $x + $grow)}] [expr {max($by1, $y + $grow)}] 1 0 0]
+            set box [list [expr {min($bx0, $x - $grow)}] [expr {min($by0, $y - $grow)}] \
+                [expr {max($bx1, $x + $grow)}] [expr {max($by1, $y + $grow)}]]
+            lappend guides [list $layer $via_layer {*}$box 1 0 0]
+            if {$distance > $reach} {
+                set level [$layer getRoutingLevel]
+                set other [[[ord::get_db] getTech] findRoutingLayer [expr {$level < 4 ? $level + 1 : $level - 1}]]
+                lappend guides [list $other $via_layer {*}$box 0 0 0]
+                incr bridged
+            }
             set stretched 1
         }
         if {!$covered} {
@@ -703,6 +723,9 @@ if {[env_var_exists_and_non_empty FCF_ECO_GUIDE_REACH_UM]} {
         }
     }
     puts "fcf eco: $restored nets given back their guides of before the global route ($stretched_nets of them stretched over a pin, $moved_wired not routed again by this pass), $uncovered with guides beyond the reach whose old guides miss a pin"
+    if {$bridge > $reach} {
+        puts "fcf eco: $bridged pins beyond the reach bridged to their nets' old guides"
+    }
 }
 
 # ------------------------------------------------------------------------------
