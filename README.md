@@ -67,12 +67,31 @@ also moved the guides of nets that kept their wires and were not routed
 again, such as net8898, and the check that gives back guides looked only
 at the nets routed again. Since commit 5ffe04e every net whose guides moved
 far gets its source guides back, and the far-feed repeater stands on the
-feed's old route. Its first pass was still routing when this README was
-written (1,160 markers at the tenth iteration, against 202 before the
-change). The next release run is a `make signoff` from a clean checkout
-once the revision's passes reach a layout to sign off; at the present run
-times (detailed route 2 h 14 min and three passes of about 1 h at 7
-threads) it spans more than one session, resumed from its stage stamps.
+feed's old route.
+
+Run r38 (runs/r38_bandpower_eco_passes.rst) ran that first pass three ways
+on the same source. Routing again only the nets with markers and those of
+changed cells (499 nets, against 1,793 with their neighbours within 5 um)
+ended at 162 markers with 12 detoured nets (source 11), and is now the
+revision's setting (commit 8fa89b9). The second pass then ended at 9
+markers. Sign-off of the second pass (a probe, not a layout to sign off):
+SIGNOFF FAIL with 23 checks passed, setup +0.126 ns and hold +0.084 ns at
+worst over every mode and corner; failed: 211 antenna nets (the third pass
+repairs them), one VDD short on met1 in u_engine/u_transform (router, LVS),
+one met4 minimum-area fault at u_out_ram1's edge (router, the kit's deck),
+the clk port-register skew (0.637 ns at ss, the skid registers behind
+1,594 um of feed wire), one net detoured by the second pass's hold buffer
+(u_engine/u_transform/y_real[0][8], 4,000 um, 693 fF) and the record row.
+Commit c8b5460 makes the third pass split long clock feeds halfway along
+their wire, and commit efee6a5 makes the guide check bridge a pin up to
+150 um from its net's old guides: the same second pass with it (trial t4)
+ended at 9 markers with y_real[0][8] no longer detoured. The rehearsal's
+folder holds t4's result as its second pass; the third pass on it, the
+antenna rounds, the views and the sign-off come next. The next release run is
+a `make signoff` from a clean checkout once the revision's passes reach a
+layout to sign off; at the present run times (detailed route 2 h 14 min,
+passes of 2 h, 30 min and over 1 h at 7 threads) it spans more than one
+session, resumed from its stage stamps.
 
 ## Targets and results
 
@@ -84,7 +103,9 @@ and the sign-off of its second ECO pass) and r36 (third ECO passes on
 p85's second pass, the sign-off of trial c3, which ran the ECO script of
 commit a319322 with its settings on the command line, and a rehearsal of the
 revision's layout from a clean clone of commit a319322 with the ECO
-settings of 5189eda), as named in each cell. Bench figures come from `signoff run ... --only
+settings of 5189eda) and r38 (that rehearsal's first and second ECO passes
+with the settings of commit 8fa89b9, and a whole sign-off run on the second
+pass's database), as named in each cell. Bench figures come from `signoff run ... --only
 bench,coverage,mutants`. Paths through the SRAMs rest on the typical view
 scaled to each corner and are estimates.
 
@@ -95,19 +116,19 @@ scaled to each corner and are estimates.
 | Standard cells | about 36,000 | 43,907 (r34) | 50,529 (r27, r32); unit 5,374 cells and 32,534 um2 synthesized, against an estimate of 3,000 cells |
 | Coverage, lines and branches | 90% | 99.5%, 99.1% (r34) | 99.59%, 99.23% (bandpower-function) |
 | Mutants caught | 85%, 70% | 27 of 30, 18 of 20 (r34) | 28 of 30, 18 of 20 (bandpower-function) |
-| Setup at ss, routed (sign-off) | 0 ns | +0.267 ns func, +1.086 ns shift (r34) | after a third ECO pass and one antenna round +0.091 ns func, +0.320 ns shift (r36, trial c3); after the second pass -0.732 ns func (r35, p85); open until a layout to sign off exists |
-| Hold at ff, routed (sign-off) | 0 ns | +0.050 ns (r34) | after a third ECO pass and one antenna round -0.026 ns at ff and -0.030 ns at tt, 4 to 6 endpoints in u_registers (r36, trial c3), open |
-| Insertion delay of clk at ss | 3.5 ns | 2.993 ns (own check, mean 2.696; tt 1.676, ff 1.094) (r32, whose layout r34 repeats) | after a third ECO pass with the feed repeater at the gates' centre mean 2.964 ns, skid registers 3.716 ns, port-register skew 0.752 ns against sign-off's 0.5 ns (r36, trial c3; r35's second pass 0.636 ns); the repeater now stands halfway, not yet measured; own check open |
+| Setup at ss, routed (sign-off) | 0 ns | +0.267 ns func, +1.086 ns shift (r34) | after the second ECO pass +0.126 ns func, +0.269 ns shift (r38, sign-off probe at commit 8fa89b9); after a third pass and one antenna round +0.091 ns func (r36, trial c3); open until a layout to sign off exists |
+| Hold at ff, routed (sign-off) | 0 ns | +0.050 ns (r34) | after the second ECO pass +0.084 ns at ff, +0.141 ns at tt (r38, sign-off probe); after a third pass and one antenna round -0.026 ns at ff and -0.030 ns at tt (r36, trial c3); open |
+| Insertion delay of clk at ss | 3.5 ns | 2.993 ns (own check, mean 2.696; tt 1.676, ff 1.094) (r32, whose layout r34 repeats) | after the second ECO pass, with the feed repeater on the feed's old route, mean 2.960 ns, skid registers 3.597 ns, port-register skew 0.637 ns against sign-off's 0.5 ns (r38, sign-off probe); r36's trial c3 3.716 ns and 0.752 ns; the third pass's second feed repeater not yet measured; own check open |
 | Clock-pin slew at tt | 150 ps | 112 ps (r32) | 122.3 ps after a third ECO pass (r36, trial c3); 121.7 ps before the ECO passes (r32) |
 | Global route overflow | none | none (r34) | none (r31, r32, r34) |
-| Detailed route | clean | clean (r34) | 456 markers after detailed routing (r35 p85, and the r36 rehearsal at 7 threads), 161 after the first ECO pass with 24 iterations (r36 rehearsal); sign-off found 488 router markers on trial c3 (r36), open |
-| LVS, the kit's DRC deck, antennas | clean, none | clean, none (r34) | after a third ECO pass and one antenna round 8 LVS shorts, 4,084 faults at u_coef_ram1's edge, 384 deck errors, 18 antenna nets (r36, trial c3), open |
+| Detailed route | clean | clean (r34) | 456 markers after detailed routing (r35 p85, and the r36 rehearsal at 7 threads), 162 after the first ECO pass and 9 after the second (r38 rehearsal); sign-off's router check found 3 on the second pass (r38), open |
+| LVS, the kit's DRC deck, antennas | clean, none | clean, none (r34) | after the second ECO pass 1 LVS short (VDD to a met1 wire of u_engine/u_transform), 1 deck fault (met4 minimum area at u_out_ram1's edge), 211 antenna nets before the third pass's repair (r38, sign-off probe); open |
 | Utilization | about 43% base, 46% revision | 27.6% (r32), open | 31.4% placed (r32), open |
 | Die area (goal) | 2,990,000 um2 | 3,531,064 um2 (r34), open | the base's outline, open |
 | Outline aspect, pins by side | about 1.3:1; west, east, south | 1.30; 34, 36, 104, none north (r32) | the base's (frozen check, r32 placed database) |
 | Static IR drop per rail | 3% | 0.057% (estimate, r34) | 0.057% after a third ECO pass (estimate, r36, trial c3) |
 | Power at the workload | none | 142 mW (estimate, r34) | 144 mW after a third ECO pass (estimate, r36, trial c3) |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: only the die area goal open (r34) | SIGNOFF FAIL after a third ECO pass and one antenna round, 23 passed; failed routing, antenna, drc, lvs, slack (hold), clocks (port-register skew) and record (r36, trial c3; not a layout to sign off); open |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: only the die area goal open (r34) | SIGNOFF FAIL after the second ECO pass, 23 passed; failed routing (3 markers), antenna, drc, lvs, clocks (port-register skew), electrical (one detoured net) and record (r38, probe; not a layout to sign off); open |
 
 Base sign-off by mode and corner (r34, printed by scripts/signoff_table.py
 from the sign-off report):
@@ -155,11 +176,11 @@ Open, each listed with its figure in signoff/pending:
   overflow of 36,677; the band-power netlist 49,664 there).
 - POINTS_PER_CYCLE values 2 and 3 (not built).
 
-Not done yet: the band-power revision's clean route (the third ECO pass
-now runs, but no layout of the present settings has reached sign-off), its
-hold and clk port-register skew in sign-off (misses of -0.030 ns and 0.752
-ns on trial c3 of r36), antenna nets, LVS and the DRC deck, its hand-off
-views, its row in runs/signoff.csv and its sign-off; and release 1.0.
+Not done yet: the band-power revision's clean route (its second ECO pass
+in r38 left 3 markers in sign-off, one of them a VDD short), its clk
+port-register skew in sign-off (0.637 ns against 0.5 ns on r38's second
+pass), antenna nets, the DRC deck, one detoured net, its hand-off views,
+its row in runs/signoff.csv and its sign-off; and release 1.0.
 
 Since r34 the base's ECO scripts (flow/fcf_eco.tcl, fcf_eco_route.tcl,
 fcf_eco_antenna.tcl, backend.mk) gained the revision's options, each off
@@ -169,7 +190,11 @@ ran again at commit 73e9675 from r34's routed stages, and sign-off's record
 check found every figure equal to r34's (SIGNOFF OPEN, only the die area
 goal open). The base built from an empty folder at commit 5ffe04e (8
 threads, r37) gave the same verdict and again every figure of r34. The
-base's figures above are r34's.
+commits since 5ffe04e add to fcf_eco.tcl only code behind revision
+settings that the base does not set (the long-feed split, the guide
+bridge) and move the feed repeater's buffer into a procedure, and change
+which scripts each ECO stamp hashes; the base has not been built again at
+them. The base's figures above are r34's.
 
 ## Tools
 
