@@ -25,12 +25,13 @@ FLOW_WORK          := $(CURDIR)/build/flow_bandpower
 FLOW_CONFIG        := $(CURDIR)/flow/config_bandpower.mk
 FLOW_RTL           := $(CURDIR)/$(BANDPOWER_SRC)/rtl
 FLOW_PLACE_EXTRA   := $(CURDIR)/flow/fcf_gpl_density.tcl $(CURDIR)/flow/fcf_gpl_density_post.tcl
-FLOW_ECO_EXTRA     := $(CURDIR)/flow/config_bandpower_eco.mk
+FLOW_ECO_EXTRA     := $(CURDIR)/flow/config_bandpower_eco.mk $(CURDIR)/flow/config_bandpower_backend.mk
 ECO_PARASITICS_DIR := $(CURDIR)/build/signoff_bandpower
 VIEWS_DIR          := $(CURDIR)/build/views_bandpower
 VIEWS_SRAM         := $(FLOW_WORK)/views
 OWN_OUT             = build/own_bandpower
 OWN_TARGETS         = --utilization 44 46
+include flow/config_bandpower_backend.mk
 else ifneq ($(REVISION),base)
 $(error REVISION is base or bandpower, not $(REVISION))
 endif

@@ -159,6 +159,25 @@ ECO_C_VARIANT   = eco_c
 ECO_C_SLOW_SPEF ?=
 ECO_C_FAST_SPEF ?=
 ECO_B_REPORTS   = $(FLOW_WORK)/reports/sky130hd/fcf/$(ECO_B_VARIANT)
+# With ECO_C_FRESH_MARKERS = 1 (the band-power revision, in
+# config_bandpower_backend.mk), the third pass instead takes the markers that
+# a fresh check of the whole die finds on the second pass's written result,
+# as the second pass does on the first's. The second pass's router report is
+# written before the edge pin access rewrite: in run r39 it held 8 markers
+# at the output macros' edges besides one short, and the third pass that
+# routed those nets again stood at 107 markers after 18 iterations, the last
+# of them 53 minutes on one worker.
+ECO_C_FRESH_MARKERS ?=
+ifeq ($(ECO_C_FRESH_MARKERS),1)
+ECO_C_MARKER_DIR = $(FLOW_WORK)/reports/sky130hd/fcf/eco_c_source
+ECO_C_MARKERS = mkdir -p $(ECO_C_MARKER_DIR) && \
+	FCF_EDGE_ALL=1 FCF_EDGE_DB=$(ECO_B_RESULTS)/6_final.odb FCF_EDGE_REPORTS=$(ECO_C_MARKER_DIR) \
+		openroad -no_init -no_splash -threads $(FLOW_CORES) -exit $(FLOW_ROOT)/flow/fcf_edge_check.tcl &&
+ECO_C_ROUTE_REPORT = $(ECO_C_MARKER_DIR)/6_eco_markers.rpt
+else
+ECO_C_MARKERS =
+ECO_C_ROUTE_REPORT = $(ECO_B_REPORTS)/6_eco_drc.rpt
+endif
 ECO_C_RESULTS   = $(FLOW_WORK)/results/sky130hd/fcf/$(ECO_C_VARIANT)
 ifeq ($(ECO_SIGNOFF_PARASITICS),1)
 ifeq ($(ECO_C_SLOW_SPEF)$(ECO_C_FAST_SPEF),)
@@ -198,8 +217,8 @@ define eco_antenna_rounds
 	done
 endef
 
-BACKEND_ECO_C_RUN = $(ECO_C_PARASITICS) \
-	$(call eco_run,$(ECO_C_VARIANT),$(ECO_B_RESULTS),$(ECO_C_SLOW_SPEF),$(ECO_C_FAST_SPEF),FCF_ECO_ROUTE_REPORT=$(ECO_B_REPORTS)/6_eco_drc.rpt FCF_ECO_ANTENNA_FIRST=1,$(call eco_antenna_rounds,$(ECO_C_VARIANT)))
+BACKEND_ECO_C_RUN = $(ECO_C_PARASITICS) $(ECO_C_MARKERS) \
+	$(call eco_run,$(ECO_C_VARIANT),$(ECO_B_RESULTS),$(ECO_C_SLOW_SPEF),$(ECO_C_FAST_SPEF),FCF_ECO_ROUTE_REPORT=$(ECO_C_ROUTE_REPORT) FCF_ECO_ANTENNA_FIRST=1,$(call eco_antenna_rounds,$(ECO_C_VARIANT)))
 
 BACKEND_ECO_B_RUN = $(ECO_B_PARASITICS) \
 	FCF_EDGE_ALL=1 FCF_EDGE_DB=$(ECO_RESULTS)/6_final.odb FCF_EDGE_REPORTS=$(ECO_REPORTS) \

@@ -246,7 +246,23 @@ def rewrite_pin(segments, side, edge, x0, y0, x1, y1, counts):
             segments.remove(w)
             segments.remove(h)
             if side == 'E':
-                segments.append(via('met3', outer[0], t, 'M3M4_PR'))
+                # Where the router came up from met3 at the outer point only
+                # for the join, its via3 goes too and met3 runs on to the
+                # pin. Another via3 there left two cuts on one spot and a
+                # met4 landing alone (run r38, second pass: out1_p1_rdata[4]
+                # at u_out_ram1's east edge, met4 minimum area and a cut
+                # short in sign-off).
+                point = (outer[0], t)
+                met4_left = any(is_wire(s, 'met4') and on_wire(point, s) for s in segments) or \
+                    any(s['via'] and s['via'].startswith('M4M5') and tuple(s['pts'][0][:2]) == point
+                        for s in segments)
+                below = [s for s in segments if s['via'] and s['via'].startswith('M3M4')
+                         and tuple(s['pts'][0][:2]) == point]
+                if below and not met4_left:
+                    segments[:] = [s for s in segments if not any(s is b for b in below)]
+                    counts['inner tail, via3 of the join removed'] += 1
+                else:
+                    segments.append(via('met3', outer[0], t, 'M3M4_PR'))
                 add_pin_via(segments, xq, cy, [(outer[0], t)], inside, -direction)
             else:
                 if t != cy:
