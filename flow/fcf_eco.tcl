@@ -458,7 +458,10 @@ puts "fcf eco: $marker_nets nets with router markers to route again"
 # second pass of run r16 ended with 21 of its 27 markers in one 15 um window
 # beside u_coef_ram0, among the pins of densely placed cells; a third pass
 # with this reach left 5 there (run r18). Nets of more than
-# FCF_ECO_RIPUP_PINS pins (default 40) keep their wires.
+# FCF_ECO_RIPUP_PINS pins (default 40) keep their wires. FCF_ECO_RIPUP_TYPES,
+# if set, names the marker types (as the report writes them, such as Short)
+# around which the neighbours are routed again; markers of other types then
+# count only for their own nets.
 set ripup_um 5
 if {[env_var_exists_and_non_empty FCF_ECO_RIPUP_UM]} {
     set ripup_um $::env(FCF_ECO_RIPUP_UM)
@@ -473,8 +476,20 @@ if {$ripup_um > 0} {
     set bin [expr {20 * $dbu}]
     set windows {}
     set window_count 0
+    set ripup_markers $route_markers
+    if {[env_var_exists_and_non_empty FCF_ECO_RIPUP_TYPES]} {
+        set ripup_markers ""
+        set keep 0
+        foreach line [split $route_markers "\n"] {
+            if {[regexp {violation type:\s*(.+)$} $line -> type]} {
+                set keep [expr {[string trim $type] in [split $::env(FCF_ECO_RIPUP_TYPES) ","]}]
+            } elseif {$keep} {
+                append ripup_markers "$line\n"
+            }
+        }
+    }
     foreach {all x0 y0 x1 y1} [regexp -all -inline \
-            {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $route_markers] {
+            {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $ripup_markers] {
         set box [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
                       [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
         for {set bx [expr {[lindex $box 0] / $bin}]} {$bx <= [lindex $box 2] / $bin} {incr bx} {
