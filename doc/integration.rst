@@ -268,7 +268,11 @@ LVS of run r29 treat the macros as black boxes, which the kit provides.
 
 ``make views REVISION=bandpower`` writes the band-power revision's views,
 with the same names, into build/views_bandpower/, and ``make signoff`` builds
-them. They are not built yet (specification, section 12). The revision's pins and outline are frozen to the base's, and
+them. Run r39 built them from a rehearsal of the revision's layout at
+commit 8b33852 that fails sign-off (clk port-register skew 1.075 ns and clk
+insertion delay 4.266 ns at ss, hold -0.090 ns at tt at the output
+reorder), so they are not views to integrate (specification, section 12).
+The revision's pins and outline are frozen to the base's, and
 sign-off's frozen check compares them with the base's final layout, so the
 chip level can plan it from the base's LEF abstract. None of the base's
 timing, insertion delay, scan or power figures applies to it. At global

@@ -10,9 +10,9 @@ It comes in two revisions with the same outline and pins: the base, and the
 band-power revision, which adds per-channel band power with a threshold
 interrupt.
 
-| Base, final layout (run r34) | Band-power revision, after its second ECO pass (run r35, trial p85) |
+| Base, final layout (run r34) | Band-power revision, after its third ECO pass and antenna rounds (run r39, commit 8b33852; fails sign-off) |
 |---|---|
-| ![Base layout](runs/r34_base_layout.png) | ![Band-power revision layout](runs/r35_bandpower_layout_eco_b.png) |
+| ![Base layout](runs/r34_base_layout.png) | ![Band-power revision layout](runs/r39_bandpower_layout.png) |
 
 The pictures show met1 to met5 of each GDS (flow/fcf_gds_image.py). The
 specification is in doc/ (fcf specification, fcf interface, fcf design
@@ -85,13 +85,28 @@ the clk port-register skew (0.637 ns at ss, the skid registers behind
 Commit c8b5460 makes the third pass split long clock feeds halfway along
 their wire, and commit efee6a5 makes the guide check bridge a pin up to
 150 um from its net's old guides: the same second pass with it (trial t4)
-ended at 9 markers with y_real[0][8] no longer detoured. The rehearsal's
-folder holds t4's result as its second pass; the third pass on it, the
-antenna rounds, the views and the sign-off come next. The next release run is
-a `make signoff` from a clean checkout once the revision's passes reach a
-layout to sign off; at the present run times (detailed route 2 h 14 min,
-passes of 2 h, 30 min and over 1 h at 7 threads) it spans more than one
-session, resumed from its stage stamps.
+ended at 9 markers with y_real[0][8] no longer detoured.
+
+Run r39 (runs/r39_bandpower_third_pass.rst) ran the third pass on t4's
+result. Its router went back to 8 accesses at the output macros' edges
+that its source's router report listed but the edge rewrite had already
+cleared, and stalled (iteration 18: 53 min on one worker). Since commits
+6462c08 and 8b33852 the revision's third pass takes its markers from a
+fresh check of the second pass's result, routes again the neighbours
+within 5 um of shorts (the VDD short at u_engine/u_transform was boxed in
+by three nets' met2), and the edge rewrite no longer leaves a second via3
+where it removes a join. The rehearsal's layout at 8b33852 (its views
+written) then passed sign-off's routing, LVS, DRC deck and antenna checks
+for the first time, but failed on the clk port-register skew (1.075 ns at ss, worse than
+r38's 0.637 ns: the long-feed split added a buffer stage and the router
+gave the split feed more wire), hold at the output reorder (-0.090 ns at
+tt, -0.077 ns at ff) and 3 slew pins. The base built again at 8b33852
+gave the same databases as at 5ffe04e, and SIGNOFF OPEN with only the die
+area goal open. The next release run is a `make signoff` from a clean
+checkout once the revision's passes reach a layout to sign off; at the
+present run times (detailed route 2 h 14 min, passes of about 2 h, 30 min
+and 1 h 35 min with the antenna rounds at 7 threads) it spans more than
+one session, resumed from its stage stamps.
 
 ## Targets and results
 
@@ -103,9 +118,12 @@ and the sign-off of its second ECO pass) and r36 (third ECO passes on
 p85's second pass, the sign-off of trial c3, which ran the ECO script of
 commit a319322 with its settings on the command line, and a rehearsal of the
 revision's layout from a clean clone of commit a319322 with the ECO
-settings of 5189eda) and r38 (that rehearsal's first and second ECO passes
+settings of 5189eda), r38 (that rehearsal's first and second ECO passes
 with the settings of commit 8fa89b9, and a whole sign-off run on the second
-pass's database), as named in each cell. Bench figures come from `signoff run ... --only
+pass's database) and r39 (that rehearsal's third ECO pass and antenna
+rounds at commit 8b33852, its views and a whole sign-off run; its first two
+passes are r38's, with their stamps written by hand), as named in each
+cell. Bench figures come from `signoff run ... --only
 bench,coverage,mutants`. Paths through the SRAMs rest on the typical view
 scaled to each corner and are estimates.
 
@@ -116,19 +134,19 @@ scaled to each corner and are estimates.
 | Standard cells | about 36,000 | 43,907 (r34) | 50,529 (r27, r32); unit 5,374 cells and 32,534 um2 synthesized, against an estimate of 3,000 cells |
 | Coverage, lines and branches | 90% | 99.5%, 99.1% (r34) | 99.59%, 99.23% (bandpower-function) |
 | Mutants caught | 85%, 70% | 27 of 30, 18 of 20 (r34) | 28 of 30, 18 of 20 (bandpower-function) |
-| Setup at ss, routed (sign-off) | 0 ns | +0.267 ns func, +1.086 ns shift (r34) | after the second ECO pass +0.126 ns func, +0.269 ns shift (r38, sign-off probe at commit 8fa89b9); after a third pass and one antenna round +0.091 ns func (r36, trial c3); open until a layout to sign off exists |
-| Hold at ff, routed (sign-off) | 0 ns | +0.050 ns (r34) | after the second ECO pass +0.084 ns at ff, +0.141 ns at tt (r38, sign-off probe); after a third pass and one antenna round -0.026 ns at ff and -0.030 ns at tt (r36, trial c3); open |
-| Insertion delay of clk at ss | 3.5 ns | 2.993 ns (own check, mean 2.696; tt 1.676, ff 1.094) (r32, whose layout r34 repeats) | after the second ECO pass, with the feed repeater on the feed's old route, mean 2.960 ns, skid registers 3.597 ns, port-register skew 0.637 ns against sign-off's 0.5 ns (r38, sign-off probe); r36's trial c3 3.716 ns and 0.752 ns; the third pass's second feed repeater not yet measured; own check open |
+| Setup at ss, routed (sign-off) | 0 ns | +0.267 ns func, +1.086 ns shift (r34) | +0.110 ns func, +0.284 ns shift after the third ECO pass and antenna rounds (r39, rehearsal at commit 8b33852, sign-off); +0.126 ns func after the second pass (r38, probe) |
+| Hold at ff, routed (sign-off) | 0 ns | +0.050 ns (r34) | -0.077 ns at ff (17 endpoints), -0.090 ns at tt (4), both modes, at the output reorder behind the split clock feed (r39, sign-off); +0.084 ns at ff after the second pass (r38, probe); open |
+| Insertion delay of clk at ss | 3.5 ns | 2.993 ns (own check, mean 2.696; tt 1.676, ff 1.094) (r32, whose layout r34 repeats) | mean 2.992 ns, skid registers 4.067 ns, port-register skew 1.075 ns at ss and 0.621 ns at tt against sign-off's 0.5 ns, with the third pass's long-feed split (r39, sign-off); 3.597 ns and 0.637 ns without the split (r38, probe); own check at most 4.266 ns at ss (fail), 2.384 ns at tt, 1.559 ns at ff (r39) |
 | Clock-pin slew at tt | 150 ps | 112 ps (r32) | 122.3 ps after a third ECO pass (r36, trial c3); 121.7 ps before the ECO passes (r32) |
 | Global route overflow | none | none (r34) | none (r31, r32, r34) |
-| Detailed route | clean | clean (r34) | 456 markers after detailed routing (r35 p85, and the r36 rehearsal at 7 threads), 162 after the first ECO pass and 9 after the second (r38 rehearsal); sign-off's router check found 3 on the second pass (r38), open |
-| LVS, the kit's DRC deck, antennas | clean, none | clean, none (r34) | after the second ECO pass 1 LVS short (VDD to a met1 wire of u_engine/u_transform), 1 deck fault (met4 minimum area at u_out_ram1's edge), 211 antenna nets before the third pass's repair (r38, sign-off probe); open |
+| Detailed route | clean | clean (r34) | clean in sign-off's router check after the third ECO pass (r39, commit 8b33852); 456 markers after detailed routing, 162 after the first pass and 9 after the second (r38 rehearsal) |
+| LVS, the kit's DRC deck, antennas | clean, none | clean, none (r34) | clean, none after the third ECO pass and antenna rounds (r39, sign-off) |
 | Utilization | about 43% base, 46% revision | 27.6% (r32), open | 31.4% placed (r32), open |
 | Die area (goal) | 2,990,000 um2 | 3,531,064 um2 (r34), open | the base's outline, open |
 | Outline aspect, pins by side | about 1.3:1; west, east, south | 1.30; 34, 36, 104, none north (r32) | the base's (frozen check, r32 placed database) |
 | Static IR drop per rail | 3% | 0.057% (estimate, r34) | 0.057% after a third ECO pass (estimate, r36, trial c3) |
-| Power at the workload | none | 142 mW (estimate, r34) | 144 mW after a third ECO pass (estimate, r36, trial c3) |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: only the die area goal open (r34) | SIGNOFF FAIL after the second ECO pass, 23 passed; failed routing (3 markers), antenna, drc, lvs, clocks (port-register skew), electrical (one detoured net) and record (r38, probe; not a layout to sign off); open |
+| Power at the workload | none | 142 mW (estimate, r34) | 144.17 mW (estimate, r39) |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: only the die area goal open (r34) | SIGNOFF FAIL, 26 passed; failed slack (hold at tt and ff), clocks (port-register skew) and electrical (3 slew pins at ss); record not compared (r39, rehearsal at commit 8b33852); open |
 
 Base sign-off by mode and corner (r34, printed by scripts/signoff_table.py
 from the sign-off report):
@@ -176,25 +194,27 @@ Open, each listed with its figure in signoff/pending:
   overflow of 36,677; the band-power netlist 49,664 there).
 - POINTS_PER_CYCLE values 2 and 3 (not built).
 
-Not done yet: the band-power revision's clean route (its second ECO pass
-in r38 left 3 markers in sign-off, one of them a VDD short), its clk
-port-register skew in sign-off (0.637 ns against 0.5 ns on r38's second
-pass), antenna nets, the DRC deck, one detoured net, its hand-off views,
-its row in runs/signoff.csv and its sign-off; and release 1.0.
+Not done yet: the band-power revision's clk port-register skew in
+sign-off (1.075 ns at ss on r39's layout, where the third pass's long-feed
+split made it worse than r38's 0.637 ns; the cause is the feed's route
+north around u_coef_ram1) and its clk insertion delay at ss (4.266 ns
+against 3.5 ns, own check), its hold misses at the output reorder (-0.090
+ns at tt), 3 pins over the slew limit at ss, its row in runs/signoff.csv,
+a layout that passes sign-off; and release 1.0.
 
 Since r34 the base's ECO scripts (flow/fcf_eco.tcl, fcf_eco_route.tcl,
-fcf_eco_antenna.tcl, backend.mk) gained the revision's options, each off
-unless the revision's settings name it, and the retry of an antenna round
-that stops with DRT-1231. In r37 the base's ECO passes and antenna rounds
+fcf_eco_antenna.tcl, fcf_pin_access.py, backend.mk) gained the revision's
+options, each off unless the revision's settings name it, the retry of an
+antenna round that stops with DRT-1231, and the edge rewrite's care for a
+via3 under a removed join. In r37 the base's ECO passes and antenna rounds
 ran again at commit 73e9675 from r34's routed stages, and sign-off's record
 check found every figure equal to r34's (SIGNOFF OPEN, only the die area
 goal open). The base built from an empty folder at commit 5ffe04e (8
-threads, r37) gave the same verdict and again every figure of r34. The
-commits since 5ffe04e add to fcf_eco.tcl only code behind revision
-settings that the base does not set (the long-feed split, the guide
-bridge) and move the feed repeater's buffer into a procedure, and change
-which scripts each ECO stamp hashes; the base has not been built again at
-them. The base's figures above are r34's.
+threads, r37) gave the same verdict and again every figure of r34. In r39
+its ECO passes ran again at commits a4e21c7 and 8b33852 (from its routed
+stages at 5ffe04e) and gave the same three databases byte for byte; the
+sign-off at 8b33852 was again SIGNOFF OPEN with the record check passed.
+The base's figures above are r34's.
 
 ## Tools
 
