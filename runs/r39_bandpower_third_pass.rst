@@ -199,6 +199,16 @@ nets more wire, and the split adds a stage: the skid registers' clock now
 stands at 4.067 ns against 3.597 ns in r38's probe of the second pass. The
 split made the skew worse.
 
+Where the feed runs (wire of the routed databases, fcf_detours-style walk,
+no vias): in the revision, clk_feed_0 now has 803 um from
+clkbuf_clk_feed_0 at (1,066, 607) um north to eco_clock_feed_1 at (1,097,
+1,178), and eco_clock_feed_1's new net has 1,674 um to eco_clock_feed_0
+at (1,611, 898) with its wire up to y 1,591 um, north of u_bank1; the
+guide check gives back guides only to nets that had them, so this net kept
+the global route's. In the base's final database clk_feed_0 drives the
+output reorder's gates directly with 1,385 um of wire within y 529 to 820
+um, along the channel south of u_coef_ram1.
+
 Own checks of the rehearsal's layout
 ====================================
 
