@@ -199,8 +199,8 @@ nets more wire, and the split adds a stage: the skid registers' clock now
 stands at 4.067 ns against 3.597 ns in r38's probe of the second pass. The
 split made the skew worse.
 
-Where the feed runs (wire of the routed databases, fcf_detours-style walk,
-no vias): in the revision, clk_feed_0 now has 803 um from
+Where the feed runs (wire shapes of the routed databases summed, vias
+left out): in the revision, clk_feed_0 now has 803 um from
 clkbuf_clk_feed_0 at (1,066, 607) um north to eco_clock_feed_1 at (1,097,
 1,178), and eco_clock_feed_1's new net has 1,674 um to eco_clock_feed_0
 at (1,611, 898) with its wire up to y 1,591 um, north of u_bank1; the
