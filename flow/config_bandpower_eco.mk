@@ -95,12 +95,24 @@ export FCF_ECO_FEED_REPEAT_UM = 800
 # route, which runs north around u_coef_ram1, and left 1,594 um of feed wire
 # before it: the skid registers' clk stood at 3.598 ns at ss against a mean
 # of 2.961 ns (port-register skew 0.636 ns) and up to 3.644 ns (insertion
-# delay limit 3.5 ns). The third pass puts a second repeater halfway along
-# any clock feed whose wire from driver to its one load is longer than
-# 1,000 um (fcf_eco.tcl, fcf_feed_split.py). The first two passes run
-# without it, as in r38.
-ifneq ($(filter eco_c,$(FLOW_VARIANT)),)
-export FCF_ECO_FEED_WIRE_UM = 1000
+# delay limit 3.5 ns). In run r39 a second repeater halfway along that wire
+# (third pass, settings of commit c8b5460) made it worse: 4.067 ns against
+# 2.992 ns, since the new net between the two repeaters was routed again by
+# the antenna rounds' global route, up to y 1,591 um.
+#
+# That feed (clk_feed_0, from clkbuf_clk_feed_0 at x 1,071, y 608 um to the
+# repeater eco_clock_feed_0 at x 1,612, y 899 um) runs in the first pass's
+# result on met1 and met2 for most of its length: 1,927 ohm and 319 fF in
+# sign-off's extraction at ss. The second and third passes and the third
+# pass's antenna rounds therefore route it again along an L through the
+# channel south of u_coef_ram1 (y 452 to 627 um) and up the channel between
+# u_coef_ram1 and u_out_ram1 (x 1,584 to 1,684 um), on met3 and met4,
+# 831 um from pin to pin (fcf_feed_path.tcl), in guides three gcells wide.
+# The second pass's change reaches the third pass's timing repair through
+# sign-off's extraction of the second pass.
+ifneq ($(filter eco_b eco_c,$(FLOW_VARIANT)),)
+export FCF_ECO_FEED_PATH        = clk_feed_0
+export FCF_ECO_FEED_PATH_GCELLS = 1
 endif
 
 # ------------------------------------------------------------------------------

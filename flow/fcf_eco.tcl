@@ -551,6 +551,14 @@ if {[env_var_exists_and_non_empty FCF_ECO_REROUTE_NETS]} {
         }
     }
 }
+# Clock feeds that FCF_ECO_FEED_PATH names are routed again along their
+# given paths (fcf_feed_path.tcl; guides below).
+source $::env(FCF_FLOW)/fcf_feed_path.tcl
+set feed_paths [fcf_feed_paths $block]
+dict for {name corners} $feed_paths {
+    dict set changed_nets $name [$block findNet $name]
+    puts "fcf eco: $name routed again along its path"
+}
 
 # ------------------------------------------------------------------------------
 # Detours
@@ -741,6 +749,12 @@ if {[env_var_exists_and_non_empty FCF_ECO_GUIDE_REACH_UM]} {
     if {$bridge > $reach} {
         puts "fcf eco: $bridged pins beyond the reach bridged to their nets' old guides"
     }
+}
+
+# The feeds of FCF_ECO_FEED_PATH get the guides of their paths, whatever
+# the global routes and the guide check gave them.
+dict for {name corners} $feed_paths {
+    fcf_feed_path_guides $block [$block findNet $name] $corners
 }
 
 # ------------------------------------------------------------------------------

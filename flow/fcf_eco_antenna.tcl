@@ -479,6 +479,15 @@ if {[env_var_exists_and_non_empty FCF_ECO_GLOBAL_REROUTE] && $::env(FCF_ECO_GLOB
     global_route -allow_congestion -critical_nets_percentage 0
 }
 
+# A clock feed that FCF_ECO_FEED_PATH names and that this round routes again
+# (for a diode) gets the guides of its path, as in fcf_eco.tcl.
+source $::env(FCF_FLOW)/fcf_feed_path.tcl
+dict for {name corners} [fcf_feed_paths $block] {
+    if {[dict exists $changed_nets $name]} {
+        fcf_feed_path_guides $block [$block findNet $name] $corners
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Detailed route and pin access
 # ------------------------------------------------------------------------------
