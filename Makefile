@@ -26,6 +26,7 @@ FLOW_CONFIG        := $(CURDIR)/flow/config_bandpower.mk
 FLOW_RTL           := $(CURDIR)/$(BANDPOWER_SRC)/rtl
 FLOW_PLACE_EXTRA   := $(CURDIR)/flow/fcf_gpl_density.tcl $(CURDIR)/flow/fcf_gpl_density_post.tcl
 FLOW_ECO_EXTRA     := $(CURDIR)/flow/config_bandpower_eco.mk $(CURDIR)/flow/config_bandpower_backend.mk
+FLOW_ECO_C_EXTRA   := $(CURDIR)/flow/config_bandpower_eco_c.mk
 ECO_PARASITICS_DIR := $(CURDIR)/build/signoff_bandpower
 VIEWS_DIR          := $(CURDIR)/build/views_bandpower
 VIEWS_SRAM         := $(FLOW_WORK)/views

@@ -55,8 +55,10 @@ ECO_FAST_SPEF ?=
 ECO_REROUTE_NETS ?=
 ECO_RESULTS    = $(FLOW_WORK)/results/sky130hd/fcf/$(ECO_VARIANT)
 ECO_REPORTS    = $(FLOW_WORK)/reports/sky130hd/fcf/$(ECO_VARIANT)
-# A revision can name further settings of its ECO passes in FLOW_ECO_EXTRA.
+# A revision can name further settings of its ECO passes in FLOW_ECO_EXTRA,
+# and settings that only the third pass reads in FLOW_ECO_C_EXTRA.
 FLOW_ECO_EXTRA ?=
+FLOW_ECO_C_EXTRA ?=
 # The first two passes run fcf_eco.tcl and what it calls; only the third
 # pass runs the antenna rounds (fcf_eco_antenna.tcl, fcf_extract.tcl), so a
 # change to those reruns the third pass alone.
@@ -72,6 +74,7 @@ BACKEND_ECO_INPUTS = $(BACKEND_COMMON_INPUTS) \
 	$(FLOW_ROOT)/flow/fcf_edge_check.tcl \
 	$(FLOW_ROOT)/flow/fcf_route_final.tcl
 BACKEND_ECO_C_INPUTS = $(BACKEND_ECO_INPUTS) \
+	$(FLOW_ECO_C_EXTRA) \
 	$(FLOW_ROOT)/flow/fcf_eco_antenna.tcl \
 	$(FLOW_ROOT)/flow/fcf_extract.tcl
 

@@ -4,6 +4,10 @@
 # ==============================================================================
 
 # config_bandpower.mk includes this file; only the ECO stages' hash covers it.
+# Settings that only the third pass and its antenna rounds read are in
+# config_bandpower_eco_c.mk, which this file includes and only the third
+# pass's hash covers, so that a change there leaves the first two passes'
+# results in place.
 
 # ------------------------------------------------------------------------------
 # Setup moves
@@ -41,27 +45,10 @@ endif
 # macros' edges) with 12 detoured nets (its source: 11). The revision's
 # passes therefore route again only the nets with markers and those of
 # changed cells.
-#
-# The third pass takes its markers from a fresh check of the second pass's
-# result (config_bandpower_backend.mk), and routes again the nets with a
-# pin within 5 um of its shorts, as the base does around every marker. In
-# run r39 that check found 58 markers on the rehearsal's second pass, most
-# of them li1 spacing within one net, which sign-off's router check did not
-# report (3 markers there); around all of them the pass would have routed
-# 750 more nets. The one short left (VDD and u_engine/u_transform/net5591
-# on met1, at every pass since r36) comes from the router's crossing of the
-# VDD rail on met1 to pin A2 of _34192_: the power grid's via stack at the met4 strap
-# x 1,063.2 um covers the met2 track at x 1,064.67 over the rail, and the
-# next tracks, x 1,065.13, 1,065.59 and 1,066.05, hold met2 of
-# clk_tap_delay_5, net5593 and net5641, which a pass that routes only the
-# marked net again keeps in place (run r39).
 ifneq ($(filter eco eco_b,$(FLOW_VARIANT)),)
 export FCF_ECO_RIPUP_UM = 0
 endif
-ifneq ($(filter eco_c,$(FLOW_VARIANT)),)
-export FCF_ECO_RIPUP_UM = 5
-export FCF_ECO_RIPUP_TYPES = Short
-endif
+# The third pass's own setting is in config_bandpower_eco_c.mk.
 
 # ------------------------------------------------------------------------------
 # Hold margin of the later passes
@@ -164,3 +151,5 @@ export FCF_ECO_GLOBAL_REROUTE = 1
 ifneq ($(filter %/fcf_eco.tcl,$(RUN_SCRIPT)),)
 export DETAILED_ROUTE_END_ITERATION = 24
 endif
+
+include $(dir $(DESIGN_CONFIG))config_bandpower_eco_c.mk
