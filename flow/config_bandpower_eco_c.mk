@@ -28,3 +28,13 @@ ifneq ($(filter eco_c,$(FLOW_VARIANT)),)
 export FCF_ECO_RIPUP_UM = 5
 export FCF_ECO_RIPUP_TYPES = Short
 endif
+
+# ------------------------------------------------------------------------------
+# Antenna rounds
+# ------------------------------------------------------------------------------
+
+# The antenna rounds check the global routes' guides against those of before
+# the round, as the passes do, and a net that a round splits off takes the
+# guides of its source net (fcf_eco_antenna.tcl). In run r39 the second round
+# gave eco_split_net_5 2,350 um of wire for pins about 420 um apart.
+export FCF_ECO_ANTENNA_GUIDES = 1

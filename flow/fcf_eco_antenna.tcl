@@ -139,6 +139,23 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# With FCF_ECO_ANTENNA_GUIDES set to 1 (and FCF_ECO_GUIDE_REACH_UM), every
+# signal net's guides are kept, and the round checks the global routes'
+# guides against them as the passes do (fcf_guides.tcl, below). A net that a
+# buffer of this round splits off takes the guides of the net it came from.
+source $::env(FCF_FLOW)/fcf_guides.tcl
+set antenna_guides [expr {[env_var_exists_and_non_empty FCF_ECO_ANTENNA_GUIDES] && $::env(FCF_ECO_ANTENNA_GUIDES)}]
+set old_guides {}
+if {$antenna_guides} {
+    set old_guides [fcf_save_guides $block]
+}
+proc fcf_inherit_guides {from to} {
+    global old_guides
+    if {[dict exists $old_guides [$from getName]]} {
+        dict set old_guides [$to getName] [dict get $old_guides [$from getName]]
+    }
+}
+
 source $::env(FCF_FLOW)/fcf_route_pre.tcl
 remove_fillers
 global_route -start_incremental
@@ -274,6 +291,7 @@ dict for {name driver} $split {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch
+    fcf_inherit_guides $net $branch
     set ratio [expr {[dict exists $net_ratio $name] ? [dict get $net_ratio $name] : 0}]
     puts "fcf eco antenna: $name at [format %.3f $ratio] of its limit, eco_split_$index ($buffer_name) drives [llength $far] of its [llength $loads] loads"
     incr split_added
@@ -309,6 +327,7 @@ foreach {pins prefix} [list $macro_pins eco_macro_in $gate_pins eco_gate_in] {
         $iterm connect $short
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $short
+        fcf_inherit_guides $net $short
         puts "fcf eco antenna: $pin over the ratio, ${prefix}_$index drives it from [$net getName]"
     }
 }
@@ -477,6 +496,17 @@ global_route -end_incremental
 # without wires afresh, as in fcf_eco.tcl, and not timing-driven.
 if {[env_var_exists_and_non_empty FCF_ECO_GLOBAL_REROUTE] && $::env(FCF_ECO_GLOBAL_REROUTE)} {
     global_route -allow_congestion -critical_nets_percentage 0
+}
+
+# Nets whose new guides reach far beyond their old ones get the old ones
+# back (fcf_guides.tcl). In run r39 eco_split_net_5, which the third pass's
+# second round split off u_coef_store/net5417, got 2,350 um of wire reaching
+# x 1.6 um for pins within x 402 to 806 um and y 605 to 622 um, and sign-off
+# found its pin u_coef_store/_1352_/A2 at 1.510 ns of slew at ss (limit
+# 1.5 ns); the first round routed clk_feed_0's split half, given a diode, up
+# to y 1,591 um.
+if {$antenna_guides} {
+    fcf_check_guides $block $old_guides $changed_nets "fcf eco antenna" "this round"
 }
 
 # A clock feed that FCF_ECO_FEED_PATH names and that this round routes again
