@@ -68,7 +68,7 @@ BACKEND_ECO_INPUTS = $(BACKEND_COMMON_INPUTS) \
 	$(FLOW_ROOT)/flow/fcf_eco.tcl \
 	$(FLOW_ROOT)/flow/fcf_detours.py \
 	$(FLOW_ROOT)/flow/fcf_feed_split.py \
-	$(FLOW_ROOT)/flow/fcf_feed_path.tcl \
+	$(FLOW_ROOT)/flow/fcf_net_path.tcl \
 	$(FLOW_ROOT)/flow/fcf_guides.tcl \
 	$(FLOW_ROOT)/flow/fcf_eco_route.tcl \
 	$(FLOW_ROOT)/flow/fcf_pin_access.py \

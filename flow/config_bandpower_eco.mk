@@ -94,12 +94,12 @@ export FCF_ECO_FEED_REPEAT_UM = 800
 # pass's antenna rounds therefore route it again along an L through the
 # channel south of u_coef_ram1 (y 452 to 627 um) and up the channel between
 # u_coef_ram1 and u_out_ram1 (x 1,584 to 1,684 um), on met3 and met4,
-# 831 um from pin to pin (fcf_feed_path.tcl), in guides three gcells wide.
+# 831 um from pin to pin (fcf_net_path.tcl), in guides three gcells wide.
 # The second pass's change reaches the third pass's timing repair through
 # sign-off's extraction of the second pass.
 ifneq ($(filter eco_b eco_c,$(FLOW_VARIANT)),)
-export FCF_ECO_FEED_PATH        = clk_feed_0
-export FCF_ECO_FEED_PATH_GCELLS = 1
+export FCF_ECO_NET_PATH        = clk_feed_0
+export FCF_ECO_NET_PATH_GCELLS = 1
 endif
 
 # ------------------------------------------------------------------------------

@@ -533,11 +533,11 @@ if {[env_var_exists_and_non_empty FCF_ECO_REROUTE_NETS]} {
         }
     }
 }
-# Clock feeds that FCF_ECO_FEED_PATH names are routed again along their
-# given paths (fcf_feed_path.tcl; guides below).
-source $::env(FCF_FLOW)/fcf_feed_path.tcl
-set feed_paths [fcf_feed_paths $block]
-dict for {name corners} $feed_paths {
+# Clock feeds that FCF_ECO_NET_PATH names are routed again along their
+# given paths (fcf_net_path.tcl; guides below).
+source $::env(FCF_FLOW)/fcf_net_path.tcl
+set net_paths [fcf_net_paths $block]
+dict for {name corners} $net_paths {
     dict set changed_nets $name [$block findNet $name]
     puts "fcf eco: $name routed again along its path"
 }
@@ -615,10 +615,10 @@ if {[env_var_exists_and_non_empty FCF_ECO_GLOBAL_REROUTE] && $::env(FCF_ECO_GLOB
 # a slew of 5.66 ns at ss in sign-off).
 fcf_check_guides $block $old_guides $changed_nets "fcf eco" "this pass"
 
-# The feeds of FCF_ECO_FEED_PATH get the guides of their paths, whatever
+# The feeds of FCF_ECO_NET_PATH get the guides of their paths, whatever
 # the global routes and the guide check gave them.
-dict for {name corners} $feed_paths {
-    fcf_feed_path_guides $block [$block findNet $name] $corners
+dict for {name corners} $net_paths {
+    fcf_net_path_guides $block [$block findNet $name] $corners
 }
 
 # ------------------------------------------------------------------------------

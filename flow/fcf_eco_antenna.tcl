@@ -509,12 +509,12 @@ if {$antenna_guides} {
     fcf_check_guides $block $old_guides $changed_nets "fcf eco antenna" "this round"
 }
 
-# A clock feed that FCF_ECO_FEED_PATH names and that this round routes again
+# A clock feed that FCF_ECO_NET_PATH names and that this round routes again
 # (for a diode) gets the guides of its path, as in fcf_eco.tcl.
-source $::env(FCF_FLOW)/fcf_feed_path.tcl
-dict for {name corners} [fcf_feed_paths $block] {
+source $::env(FCF_FLOW)/fcf_net_path.tcl
+dict for {name corners} [fcf_net_paths $block] {
     if {[dict exists $changed_nets $name]} {
-        fcf_feed_path_guides $block [$block findNet $name] $corners
+        fcf_net_path_guides $block [$block findNet $name] $corners
     }
 }
 

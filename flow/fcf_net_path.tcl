@@ -1,42 +1,43 @@
 # ==============================================================================
-# fcf_feed_path.tcl
-# Guides of clock feeds along a given path (ECO passes and antenna rounds)
+# fcf_net_path.tcl
+# Guides of nets along given paths (ECO passes and antenna rounds)
 # ==============================================================================
 
-# FCF_ECO_FEED_PATH names clock feeds, each a net with one driver and one
-# load besides antenna diodes, and the path that each one takes: entries
-# separated by spaces, each the net's name followed by any corners in um,
-# as name or name:x,y:x,y. The path runs from the driver's pin through the
-# corners to the load's pin, each step first along x and then along y. A
-# step along x gets guides on the horizontal layer of MIN_CLK_ROUTING_LAYER
-# and the layer above it, a step along y on the vertical one, each
-# FCF_ECO_FEED_PATH_GCELLS gcells (default 1) wider on either side than the
-# gcells of the path, with via guides where the path turns and from each pin
-# up to the path's layer. An antenna diode on the net gets the same steps
-# and stack from the load's pin to its own. The net's wire is destroyed by
-# the caller, and the router then follows these guides.
+# FCF_ECO_NET_PATH names nets, each with one driver and no port, and the
+# path that each one takes: entries separated by spaces, each the net's name
+# followed by any corners in um, as name or name:x,y:x,y. The path runs from
+# the driver's pin through the corners to the pin of the load farthest from
+# the driver (antenna diodes left out), each step first along x and then
+# along y. A step along x gets guides on the horizontal layer of
+# MIN_CLK_ROUTING_LAYER and the layer above it, a step along y on the
+# vertical one, each FCF_ECO_NET_PATH_GCELLS gcells (default 1) wider on
+# either side than the gcells of the path, with via guides where the path
+# turns and from each pin up to the path's layer. Every other pin of the
+# net (other loads, antenna diodes) gets the same steps and stack from the
+# nearer of the driver's and that load's pins to its own. The net's wire is
+# destroyed by the caller, and the router then follows these guides.
 
-# Entries of FCF_ECO_FEED_PATH as a dict of net name to corners {x y} in
+# Entries of FCF_ECO_NET_PATH as a dict of net name to corners {x y} in
 # database units; an empty dict without the setting.
-proc fcf_feed_paths {block} {
+proc fcf_net_paths {block} {
     set paths {}
-    if {![env_var_exists_and_non_empty FCF_ECO_FEED_PATH]} {
+    if {![env_var_exists_and_non_empty FCF_ECO_NET_PATH]} {
         return $paths
     }
     set dbu [$block getDbUnitsPerMicron]
-    foreach entry [split [string trim $::env(FCF_ECO_FEED_PATH)]] {
+    foreach entry [split [string trim $::env(FCF_ECO_NET_PATH)]] {
         if {$entry eq ""} continue
         set fields [split $entry ":"]
         set name [lindex $fields 0]
         set corners {}
         foreach field [lrange $fields 1 end] {
             if {![regexp {^([\d.]+),([\d.]+)$} $field all x y]} {
-                utl::error FLW 916 "FCF_ECO_FEED_PATH: corner '$field' of $name is not x,y in um"
+                utl::error FLW 916 "FCF_ECO_NET_PATH: corner '$field' of $name is not x,y in um"
             }
             lappend corners [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
         }
         if {[$block findNet $name] eq "NULL"} {
-            utl::error FLW 917 "FCF_ECO_FEED_PATH: net $name not found"
+            utl::error FLW 917 "FCF_ECO_NET_PATH: net $name not found"
         }
         dict set paths $name $corners
     }
@@ -44,7 +45,7 @@ proc fcf_feed_paths {block} {
 }
 
 # Index of the gcell that holds coordinate value among the grid lines
-proc fcf_feed_gcell {lines value} {
+proc fcf_path_gcell {lines value} {
     set index 0
     for {set i 0} {$i < [llength $lines]} {incr i} {
         if {[lindex $lines $i] <= $value} {
@@ -55,7 +56,7 @@ proc fcf_feed_gcell {lines value} {
 }
 
 # Lowest routing level among the shapes of an instance pin
-proc fcf_feed_pin_level {iterm} {
+proc fcf_path_pin_level {iterm} {
     set level Inf
     foreach mpin [[$iterm getMTerm] getMPins] {
         foreach box [$mpin getGeometry] {
@@ -66,13 +67,13 @@ proc fcf_feed_pin_level {iterm} {
         }
     }
     if {$level == Inf} {
-        utl::error FLW 918 "FCF_ECO_FEED_PATH: pin [$iterm getName] has no routing layer"
+        utl::error FLW 918 "FCF_ECO_NET_PATH: pin [$iterm getName] has no routing layer"
     }
     return $level
 }
 
 # Box of gcells i0..i1 by j0..j1, widened and kept on the die
-proc fcf_feed_box {lines_x lines_y die i0 j0 i1 j1 width} {
+proc fcf_path_box {lines_x lines_y die i0 j0 i1 j1 width} {
     set count_x [llength $lines_x]
     set count_y [llength $lines_y]
     set a0 [expr {max(0, min($i0, $i1) - $width)}]
@@ -86,27 +87,43 @@ proc fcf_feed_box {lines_x lines_y die i0 j0 i1 j1 width} {
 
 # Replaces the guides of net by the path through corners, and returns the
 # path's length in um.
-proc fcf_feed_path_guides {block net corners} {
+proc fcf_net_path_guides {block net corners} {
     set tech [[ord::get_db] getTech]
     set dbu  [$block getDbUnitsPerMicron]
     set name [$net getName]
 
     set driver NULL
-    set loads {}
-    set diodes {}
+    set others {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
+            if {$driver ne "NULL"} {
+                utl::error FLW 919 "FCF_ECO_NET_PATH: $name has more than one driver"
+            }
             set driver $iterm
-        } elseif {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
-            lappend loads $iterm
         } else {
-            lappend diodes $iterm
+            lappend others $iterm
         }
     }
-    if {$driver eq "NULL" || [llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
-        utl::error FLW 919 "FCF_ECO_FEED_PATH: $name has not one driver and one load besides diodes"
+    if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+        utl::error FLW 919 "FCF_ECO_NET_PATH: $name has no driver, or a port"
     }
-    set load [lindex $loads 0]
+    # The load farthest from the driver, diodes left out
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set load NULL
+    set distance -1
+    foreach iterm $others {
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+        lassign [$iterm getAvgXY] ok x y
+        set d [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$d > $distance} {
+            set distance $d
+            set load $iterm
+        }
+    }
+    if {$load eq "NULL"} {
+        utl::error FLW 919 "FCF_ECO_NET_PATH: $name has no load besides diodes"
+    }
+    set others [lsearch -all -inline -not -exact $others $load]
 
     # The two layers of the path
     set low [$tech findLayer $::env(MIN_CLK_ROUTING_LAYER)]
@@ -118,7 +135,7 @@ proc fcf_feed_path_guides {block net corners} {
         set layer_x $high
         set layer_y $low
     } else {
-        utl::error FLW 920 "FCF_ECO_FEED_PATH: [$low getName] and [$high getName] are not one horizontal and one vertical layer"
+        utl::error FLW 920 "FCF_ECO_NET_PATH: [$low getName] and [$high getName] are not one horizontal and one vertical layer"
     }
 
     set grid [$block getGCellGrid]
@@ -128,8 +145,8 @@ proc fcf_feed_path_guides {block net corners} {
     set count_x [llength $lines_x]
     set count_y [llength $lines_y]
     set width 1
-    if {[env_var_exists_and_non_empty FCF_ECO_FEED_PATH_GCELLS]} {
-        set width $::env(FCF_ECO_FEED_PATH_GCELLS)
+    if {[env_var_exists_and_non_empty FCF_ECO_NET_PATH_GCELLS]} {
+        set width $::env(FCF_ECO_NET_PATH_GCELLS)
     }
 
     lassign [$driver getAvgXY] ok x y
@@ -144,28 +161,35 @@ proc fcf_feed_path_guides {block net corners} {
     set items {}
     set length 0
     set turns {}
-    # Steps of the path, and from the load's pin to each diode's pin
+    # Steps of the path, and from the nearer end of it to each other pin
     set steps {}
     foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
         lappend steps [list $from $to]
     }
-    set pins [list $driver [lindex $points 0] $load [lindex $points end]]
-    foreach iterm $diodes {
+    set start [lindex $points 0]
+    set end [lindex $points end]
+    set pins [list $driver $start $load $end]
+    foreach iterm $others {
         lassign [$iterm getAvgXY] ok x y
-        lappend steps [list [lindex $points end] [list $x $y]]
+        set near $end
+        if {abs($x - [lindex $start 0]) + abs($y - [lindex $start 1]) <
+            abs($x - [lindex $end 0]) + abs($y - [lindex $end 1])} {
+            set near $start
+        }
+        lappend steps [list $near [list $x $y]]
         lappend pins $iterm [list $x $y]
     }
     foreach step $steps {
         lassign $step from to
         lassign $from x0 y0
         lassign $to x1 y1
-        set i0 [fcf_feed_gcell $lines_x $x0]
-        set j0 [fcf_feed_gcell $lines_y $y0]
-        set i1 [fcf_feed_gcell $lines_x $x1]
-        set j1 [fcf_feed_gcell $lines_y $y1]
+        set i0 [fcf_path_gcell $lines_x $x0]
+        set j0 [fcf_path_gcell $lines_y $y0]
+        set i1 [fcf_path_gcell $lines_x $x1]
+        set j1 [fcf_path_gcell $lines_y $y1]
         # Along x at y0, then along y at x1
-        lappend items [list $layer_x $layer_x [fcf_feed_box $lines_x $lines_y $die $i0 $j0 $i1 $j0 $width] 0]
-        lappend items [list $layer_y $layer_y [fcf_feed_box $lines_x $lines_y $die $i1 $j0 $i1 $j1 $width] 0]
+        lappend items [list $layer_x $layer_x [fcf_path_box $lines_x $lines_y $die $i0 $j0 $i1 $j0 $width] 0]
+        lappend items [list $layer_y $layer_y [fcf_path_box $lines_x $lines_y $die $i1 $j0 $i1 $j1 $width] 0]
         lappend turns [list $i1 $j0] [list $i1 $j1]
         if {[lsearch -exact $points $to] >= 0} {
             set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
@@ -177,15 +201,15 @@ proc fcf_feed_path_guides {block net corners} {
     foreach turn $turns {
         lassign $turn i j
         lappend items [list [$tech findRoutingLayer $below] [$tech findRoutingLayer $above] \
-            [fcf_feed_box $lines_x $lines_y $die $i $j $i $j $width] 0]
+            [fcf_path_box $lines_x $lines_y $die $i $j $i $j $width] 0]
     }
     # Stacks from each pin's layer up to the upper of the two layers
     foreach {iterm point} $pins {
         lassign $point x y
-        set i [fcf_feed_gcell $lines_x $x]
-        set j [fcf_feed_gcell $lines_y $y]
-        set box [fcf_feed_box $lines_x $lines_y $die $i $j $i $j $width]
-        set level [fcf_feed_pin_level $iterm]
+        set i [fcf_path_gcell $lines_x $x]
+        set j [fcf_path_gcell $lines_y $y]
+        set box [fcf_path_box $lines_x $lines_y $die $i $j $i $j $width]
+        set level [fcf_path_pin_level $iterm]
         for {set l $level} {$l < $above} {incr l} {
             lappend items [list [$tech findRoutingLayer $l] [$tech findRoutingLayer [expr {$l + 1}]] \
                 $box [expr {$l == $level}]]
@@ -202,8 +226,8 @@ proc fcf_feed_path_guides {block net corners} {
         $guide setIsConnectedToTerm $term
     }
     set um [expr {$length / double($dbu)}]
-    puts "fcf feed path: $name from [[$driver getInst] getName] to [[$load getInst] getName],\
-        [llength $corners] corners, [format %.1f $um] um, [llength $diodes] diodes,\
+    puts "fcf net path: $name from [[$driver getInst] getName] to [[$load getInst] getName],\
+        [llength $corners] corners, [format %.1f $um] um, [llength $others] other pins,\
         [llength $items] guides on\
         [$layer_x getName] and [$layer_y getName]"
     return $um
