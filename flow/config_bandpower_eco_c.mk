@@ -57,3 +57,11 @@ endif
 ifneq ($(filter eco_c,$(FLOW_VARIANT)),)
 export FCF_ECO_NET_PATH += net9316:1650,826:1650,582
 endif
+
+# A round also routes again every net whose wire misses one of its loads,
+# as the timer finds it in the round's extraction (fcf_eco_antenna.tcl). In
+# run r40 the third pass left one pin of net8069 without wire, and sign-off
+# failed its parasitics, routing and LVS checks on it.
+ifneq ($(filter eco_c,$(FLOW_VARIANT)),)
+export FCF_ECO_ANTENNA_OPENS = 1
+endif

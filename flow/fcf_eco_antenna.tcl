@@ -122,10 +122,53 @@ dict for {name ratio} $net_ratio {
 }
 puts "fcf eco antenna round $round: [dict size $over] nets over 94% of a slew, capacitance or fanout limit"
 
+# ------------------------------------------------------------------------------
+# Loads that the wire misses
+# ------------------------------------------------------------------------------
+
+# With FCF_ECO_ANTENNA_OPENS set to 1, a net whose driver the timer finds
+# only partly annotated by this round's extraction, since its wire does not
+# reach one of its loads, is routed again in this round. In run r40 the
+# third pass's router left u_registers/edge_high[12]$_DFFE_PN1P_/SCE on
+# net8069 without wire (the pass had cloned two of the net's drivers' loads
+# off it); sign-off's parasitics, routing and LVS checks found it, and the
+# rounds had not routed that net. The cause in the router was not found.
+set open_nets {}
+if {[env_var_exists_and_non_empty FCF_ECO_ANTENNA_OPENS] && $::env(FCF_ECO_ANTENNA_OPENS)} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation_report [sta::redirect_string_end]
+    set partial 0
+    foreach line [split $annotation_report "\n"] {
+        if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+            set partial 1
+            continue
+        }
+        if {[regexp {^Found } $line]} {
+            set partial 0
+            continue
+        }
+        if {!$partial || ![regexp {^ (\S+)\s*$} $line all pin]} continue
+        set iterm [fcf_find_iterm $block $pin]
+        if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+        } else {
+            set bterm [$block findBTerm $pin]
+            if {$bterm eq "NULL"} {
+                utl::error FLW 921 "antenna round: driver $pin of the annotation report not found"
+            }
+            set net [$bterm getNet]
+        }
+        dict set open_nets [$net getName] $net
+        puts "fcf eco antenna: [$net getName] driven by $pin misses a load, routed again"
+    }
+    puts "fcf eco antenna round $round: [dict size $open_nets] nets whose wire misses a load"
+}
+
 set done_file $::env(RESULTS_DIR)/eco_antenna_done.txt
-if {$violations == 0 && [dict size $over] == 0} {
+if {$violations == 0 && [dict size $over] == 0 && [dict size $open_nets] == 0} {
     set file [open $done_file w]
-    puts $file "round $round: no antenna net, no net over its limits"
+    puts $file "round $round: no antenna net, no net over its limits, no load missed"
     close $file
     exit
 }
@@ -467,6 +510,10 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [$net isSpecial]} continue
         dict set changed_nets [$net getName] $net
     }
+}
+# Nets whose wire misses a load (above) are routed again.
+dict for {name net} $open_nets {
+    dict set changed_nets $name $net
 }
 # Nets whose pins lost their access point in an earlier attempt of this
 # round (fcf_eco_route.tcl) are routed again too.
