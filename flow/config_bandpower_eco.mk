@@ -97,8 +97,19 @@ export FCF_ECO_FEED_REPEAT_UM = 800
 # 831 um from pin to pin (fcf_net_path.tcl), in guides three gcells wide.
 # The second pass's change reaches the third pass's timing repair through
 # sign-off's extraction of the second pass.
+#
+# clk_feed_7 (clkbuf_clk_feed_7 at x 1,071, y 1,190 um to five clock gates
+# of u_engine below and above u_bank1) has run since the revision's detailed
+# route in 1,943 um of wire, 740 um on met1 and 613 um on met2. In run r40
+# its gate u_cell_split14 took 0.921 ns at ss on the feed's slew, and the
+# project's insertion delay check found 3.533 ns at
+# u_engine/u_crossbar/launch[61] behind it (limit 3.5 ns). The second and
+# third passes route it again along the channel between u_coef_ram1 and
+# u_bank1 at y 1,170 um, up the channel west of u_bank1 at x 1,071 um and
+# east above it at y 1,600 um to the gate there, each gate joining that path
+# at its nearest point.
 ifneq ($(filter eco_b eco_c,$(FLOW_VARIANT)),)
-export FCF_ECO_NET_PATH        = clk_feed_0
+export FCF_ECO_NET_PATH        = clk_feed_0 clk_feed_7:1071,1170:1071,1600
 export FCF_ECO_NET_PATH_GCELLS = 1
 endif
 

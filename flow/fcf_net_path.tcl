@@ -14,7 +14,7 @@
 # either side than the gcells of the path, with via guides where the path
 # turns and from each pin up to the path's layer. Every other pin of the
 # net (other loads, antenna diodes) gets the same steps and stack from the
-# nearer of the driver's and that load's pins to its own. The net's wire is
+# nearest point of the path (a pin or a corner) to its own. The net's wire is
 # destroyed by the caller, and the router then follows these guides.
 
 # Entries of FCF_ECO_NET_PATH as a dict of net name to corners {x y} in
@@ -161,20 +161,22 @@ proc fcf_net_path_guides {block net corners} {
     set items {}
     set length 0
     set turns {}
-    # Steps of the path, and from the nearer end of it to each other pin
+    # Steps of the path, and from its nearest point to each other pin
     set steps {}
     foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
         lappend steps [list $from $to]
     }
-    set start [lindex $points 0]
-    set end [lindex $points end]
-    set pins [list $driver $start $load $end]
+    set pins [list $driver [lindex $points 0] $load [lindex $points end]]
     foreach iterm $others {
         lassign [$iterm getAvgXY] ok x y
-        set near $end
-        if {abs($x - [lindex $start 0]) + abs($y - [lindex $start 1]) <
-            abs($x - [lindex $end 0]) + abs($y - [lindex $end 1])} {
-            set near $start
+        set near ""
+        set distance Inf
+        foreach point $points {
+            set d [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+            if {$d < $distance} {
+                set distance $d
+                set near $point
+            }
         }
         lappend steps [list $near [list $x $y]]
         lappend pins $iterm [list $x $y]
