@@ -156,3 +156,16 @@ extraction of the first pass at ss), around u_bank1 to its five gates.
   a net path now joins the path at its nearest point, corners included.
 
 Files: r40_bandpower_layout.png (this third pass's GDS, met1 to met5).
+
+Second and third passes at commit ed6c1a2
+=========================================
+
+The same make from 11:35 in the clone pulled to ed6c1a2, the first pass's
+stamp written by hand. Second pass: 34 nets with markers, clk_feed_0 and
+clk_feed_7 along their paths (clk_feed_7: 772.6 um from the driver to the
+gate above u_bank1, its other seven pins joined to the path); router
+markers by iteration 3,307, 1,164, 1,098, 428, 287, 133, 82, 82, 18, 18,
+11, 11, 4, 4, 4, 4, 4, 9, 8, 8, 8, 8, 8, 8. Clk arrival at the sinks in
+sign-off's extraction of it at ss: mean 2.913 ns, launch[61] 3.099 ns
+(3.377 ns in the layout above), latest the skid registers at 3.235 ns; at
+tt 1.606, 1.729 and 1.811 ns; at ff 1.049, 1.135 and 1.192 ns.
