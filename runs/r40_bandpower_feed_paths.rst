@@ -169,3 +169,27 @@ markers by iteration 3,307, 1,164, 1,098, 428, 287, 133, 82, 82, 18, 18,
 sign-off's extraction of it at ss: mean 2.913 ns, launch[61] 3.099 ns
 (3.377 ns in the layout above), latest the skid registers at 3.235 ns; at
 tt 1.606, 1.729 and 1.811 ns; at ff 1.049, 1.135 and 1.192 ns.
+
+Third pass at commit ed6c1a2 (not finished): 28 nets with markers, the
+three net paths, 794 cells changed, 393 nets routed again, 144 given back
+their guides; router markers by iteration 6,429, 1,794, 1,563, 647, 309,
+226, 198, 179, 157, 147, 105, 47, 47, 35, 35, 35, 35, 102 (iteration 17,
+still running at 14:07). The
+session ended before its antenna rounds, views and sign-off; the run is
+stopped with it, and the release run (below) runs the same passes.
+
+Release run, first part
+=======================
+
+A clean clone of commit 377c8ee in the cache folder (with an empty work
+folder) ran ``make FLOW_CORES=8 SIGNOFF_CORES=8 final`` (base, 09:13 to
+10:22, 69 min) and ``make REVISION=bandpower FLOW_CORES=7 SIGNOFF_CORES=7
+final`` (08:41 to 11:54, 3 h 13 min, beside the rehearsal's runs). The
+revision's detailed route went 67,034, 51,121, 47,929, 20,280, 10,059, ...
+to 456 markers at iteration 14, as in every rehearsal since r36. The clone
+was then pulled to commit 3a04c2b and ran ``make REVISION=bandpower
+FLOW_CORES=7 SIGNOFF_CORES=7 layout`` from 11:54: its first ECO pass
+followed r38's first pass (t2) marker for marker through iteration 13
+(325) by 14:07. These runs stop with the session; the release's ``make
+signoff`` resumes from the stage stamps after the clone is pulled to the
+landing commit.

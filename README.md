@@ -149,9 +149,12 @@ revision's ECO passes there left 400 to 550 router markers each. The next one ru
 clean clone in the cache folder: its stages to the final report ran at
 commit 377c8ee (the revision's detailed route ended at 456 markers, as in
 every rehearsal since r36), and the clone was then pulled to commit
-3a04c2b to run the revision's ECO passes; the release's `make signoff`
-resumes there from the stage stamps, which rerun a stage whenever the
-content of its inputs changes. Its record goes into runs/ when it ends.
+3a04c2b to run the revision's ECO passes, whose first pass followed r38's
+marker for marker until the session ended (runs/r40_bandpower_feed_paths.rst).
+The release's `make signoff` resumes there from the stage stamps, which
+rerun a stage whenever the content of its inputs changes. Its record goes
+into runs/ when it ends. The figures in this README come from commits up to
+ed6c1a2 and the runs named in each cell.
 
 ## Tools
 
