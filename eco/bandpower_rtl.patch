@@ -78,7 +78,7 @@ diff -ruN a/rtl/fcf.sv b/rtl/fcf.sv
      logic         access_valid_clk;
      logic         access_ack_clk;
      logic         access_write_clk;
-@@ -285,6 +303,7 @@
+@@ -286,6 +304,7 @@
          .test_mode      (test_mode),
          .blk_avail      (blk_avail),
          .blk_start      (blk_start),
@@ -86,7 +86,7 @@ diff -ruN a/rtl/fcf.sv b/rtl/fcf.sv
          .in_rd_en       (in_rd_en),
          .in_rd_index    (in_rd_index),
          .in_rd_data     (in_rd_data),
-@@ -303,6 +322,9 @@
+@@ -304,6 +323,9 @@
          .out_area_free  (out_area_free),
          .fwd_sat        (fwd_sat),
          .inv_sat        (inv_sat),
@@ -96,7 +96,7 @@ diff -ruN a/rtl/fcf.sv b/rtl/fcf.sv
          .bank0_p0_en    (bank0_p0_en),
          .bank0_p0_we    (bank0_p0_we),
          .bank0_p0_addr  (bank0_p0_addr),
-@@ -375,44 +397,70 @@
+@@ -376,44 +398,70 @@
      // ------------------------------------------------------------------------
  
      fcf_coef_store u_coef_store (
@@ -205,7 +205,7 @@ diff -ruN a/rtl/fcf.sv b/rtl/fcf.sv
      );
  
      // ------------------------------------------------------------------------
-@@ -420,74 +468,92 @@
+@@ -421,74 +469,92 @@
      // ------------------------------------------------------------------------
  
      fcf_registers u_registers (
@@ -801,7 +801,7 @@ diff -ruN a/rtl/fcf_coef_store.sv b/rtl/fcf_coef_store.sv
      output logic        commit_ack,
  
      input  logic        access_valid,
-@@ -90,18 +95,25 @@
+@@ -88,18 +93,25 @@
  
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
@@ -1014,7 +1014,7 @@ diff -ruN a/rtl/fcf_registers.sv b/rtl/fcf_registers.sv
          endcase
      end
  
-@@ -214,12 +259,16 @@
+@@ -216,12 +261,16 @@
                  edge_low[channel]  <= EDGE_LOW_RESET;
                  edge_high[channel] <= EDGE_HIGH_RESET;
              end
@@ -1034,7 +1034,7 @@ diff -ruN a/rtl/fcf_registers.sv b/rtl/fcf_registers.sv
                      default: begin
                      end
                  endcase
-@@ -273,15 +322,19 @@
+@@ -275,15 +324,19 @@
  
      always_ff @(posedge commit_gclk or negedge rst_n) begin
          if (!rst_n) begin
@@ -1062,7 +1062,7 @@ diff -ruN a/rtl/fcf_registers.sv b/rtl/fcf_registers.sv
          end
      end
  
-@@ -303,4 +356,58 @@
+@@ -305,4 +358,58 @@
          end
      end
  

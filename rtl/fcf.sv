@@ -250,6 +250,7 @@ module fcf #(
         .s_axis_tdata  (s_axis_tdata),
         .s_axis_tvalid (s_axis_tvalid),
         .s_axis_tready (s_axis_tready),
+        .clk_ready     (clk_ready_clk),
         .blk_avail     (blk_avail),
         .blk_start     (blk_start),
         .in_rd_en      (in_rd_en),

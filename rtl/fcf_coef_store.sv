@@ -62,22 +62,20 @@ module fcf_coef_store (
     // ------------------------------------------------------------------------
 
     logic need_set;
-    logic started;
     logic take;
     logic active;
 
-    // After a reset the set is taken as soon as it arrives, unless a block
-    // has already started, in which case it waits for the next boundary.
-    assign take = commit_valid & ~commit_ack & (blk_start | (need_set & ~started));
+    // After rst_n the set is taken as soon as it arrives. No block can start
+    // before that, because the input writer holds s_axis_tready low until
+    // clk_ready is set.
+    assign take = commit_valid & ~commit_ack & (blk_start | need_set);
 
     always_ff @(posedge clk) begin
         if (!rst_mem_n) begin
             need_set   <= 1'b1;
-            started    <= 1'b0;
             active     <= 1'b0;
             commit_ack <= 1'b0;
         end else begin
-            started <= started | blk_start;
             if (take) begin
                 need_set   <= 1'b0;
                 active     <= commit_memory;

@@ -15,6 +15,7 @@ module fcf_input_writer (
     input  logic [31:0]  s_axis_tdata,
     input  logic         s_axis_tvalid,
     output logic         s_axis_tready,
+    input  logic         clk_ready,
 
     output logic         blk_avail,
     input  logic         blk_start,
@@ -119,12 +120,14 @@ module fcf_input_writer (
         end
     end
 
-    // Registered ready, so that it never waits for s_axis_tvalid
+    // Registered ready, so that it never waits for s_axis_tvalid. After
+    // rst_n it stays low until the clk side has taken the committed set, so
+    // that no block runs on a set that pclk has not yet delivered.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s_axis_tready <= 1'b0;
         end else begin
-            s_axis_tready <= rst_mem_n && (fifo_count_next != 4'(FIFO_DEPTH));
+            s_axis_tready <= clk_ready && (fifo_count_next != 4'(FIFO_DEPTH));
         end
     end
 

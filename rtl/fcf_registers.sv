@@ -135,10 +135,12 @@ module fcf_registers (
 
     // Every response is decided in the setup cycle and registered, and a
     // write takes effect in the access cycle only if it was accepted then.
+    // In reset every access ends with an error, and so does one whose setup
+    // cycle was sampled in reset, because nothing of it was carried out.
     always_ff @(posedge pclk or negedge rst_n) begin
         if (!rst_n) begin
             pready       <= 1'b1;
-            pslverr      <= 1'b0;
+            pslverr      <= 1'b1;
             prdata       <= 32'd0;
             write_apply  <= 1'b0;
             access_state <= ACCESS_IDLE;
