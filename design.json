@@ -45,8 +45,8 @@
       "+test=retune",
       "+test=enable",
       "+test=reset_clk +seed=5",
-      "+test=reset_apb +seed=7",
-      "+test=reset_both +seed=11",
+      "+test=reset_apb +seed=7 +also=reset_apb_access",
+      "+test=reset_both +seed=11 +also=reset_presetn_last",
       "+test=overflow",
       "+test=impulse",
       "+test=coef_reset +seed=13",

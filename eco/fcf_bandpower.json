@@ -45,8 +45,8 @@
       "+test=retune +then=bp_change",
       "+test=enable +then=bp_power",
       "+test=reset_clk +seed=5 +then=bp_reset_clk",
-      "+test=reset_apb +seed=7 +then=bp_reset_apb",
-      "+test=reset_both +seed=11 +then=bp_reset_both",
+      "+test=reset_apb +seed=7 +then=bp_reset_apb +also=reset_apb_access",
+      "+test=reset_both +seed=11 +then=bp_reset_both +also=reset_presetn_last",
       "+test=overflow +then=bp_sweep_apb",
       "+test=impulse +bandpower",
       "+test=coef_reset +seed=13 +then=bp_sweep_clk",

@@ -61,6 +61,7 @@ module fcf_tb;
     // ========================================================================
 
     string test_name;
+    string also_test;
     string cases_root;
     string case_folder;
     int    seed;
@@ -180,10 +181,12 @@ module fcf_tb;
     // initial blocks start in no fixed order.
     function automatic void read_options();
         test_name     = "workload";
+        also_test     = "";
         seed          = 1;
         clk_period_ns = 11.764;
         cases_root    = "tests/cases";
         void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("also=%s", also_test));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("period_ns=%f", clk_period_ns));
         void'($value$plusargs("cases=%s", cases_root));
@@ -266,6 +269,7 @@ module fcf_tb;
             default:                                coefficient_passes = 1;
         endcase
         limit_us = 800.0 + coefficient_passes * COEF_COUNT * (COEF_WAIT_MAX + 2) * PCLK_PERIOD_NS / 1000.0;
+        if (also_test != "") limit_us += 100.0;
         #(limit_us * 1000.0);
         fail($sformatf("watchdog: test %s still running after %0.0f us, %0d samples and %0d beats in segment %0d",
                        test_name, limit_us, in_count, beat_count, segment));
@@ -654,6 +658,7 @@ module fcf_tb;
 
     real         apb_aligned_at;
     int          apb_waits;
+    int          apb_wait_allowance;
     logic [31:0] coef_index;
 
     task automatic pclk_step();
@@ -687,6 +692,7 @@ module fcf_tb;
                                                input int outcome, input logic [31:0] rdata, input logic error);
         int wait_limit;
         wait_limit = (is_coef_data(address) && outcome != REFUSE) ? COEF_WAIT_MAX : 0;
+        wait_limit += apb_wait_allowance;
         if (apb_waits > wait_limit) begin
             fail($sformatf("APB %s of %03h took %0d wait states, at most %0d allowed",
                            access_name(write), address, apb_waits, wait_limit));
@@ -1501,6 +1507,254 @@ module fcf_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Tests at the end of a run: +also=reset_presetn_last, reset_apb_access
+    // ------------------------------------------------------------------------
+
+    // Each starts from its own resets, after the stream state of the run's
+    // earlier tests is cleared
+    task automatic clear_streams();
+        feed_abort     = 1'b1;
+        s_axis_tvalid  = 1'b0;
+        clk_wait(2);
+        feed_abort     = 1'b0;
+        feed_mode      = FEED_FULL;
+        ready_mode     = READY_HIGH;
+        out_compare    = 1'b0;
+        out_count_only = 1'b0;
+        long_hold_beat = MAX_BEATS;
+        long_hold_done = 1'b0;
+        in_count       = 0;
+        beat_count     = 0;
+    endtask
+
+    task automatic run_also_test();
+        if (also_test == "") return;
+        note($sformatf("test %s", also_test));
+        clear_streams();
+        case (also_test)
+            "reset_presetn_last": test_reset_presetn_last();
+            "reset_apb_access":   test_reset_apb_access();
+            default:              fail($sformatf("unknown test %s given with +also", also_test));
+        endcase
+    endtask
+
+    // ------------------------------------------------------------------------
+    // reset_presetn_last: both resets, rst_n released first with one block
+    // offered, presetn released 400 to 1,400 clk cycles later
+    // ------------------------------------------------------------------------
+
+    // Longest time from the release of presetn to a STATUS read that shows
+    // the shadow set free, with no input after the block. The pclk side
+    // leaves reset within three pclk cycles and raises the commit request in
+    // the next. The request crosses into clk in up to three cycles and is
+    // taken in one more, then the copy moves 256 words through a read
+    // pipeline of a few cycles. Each clk-side level reaches STATUS up to
+    // three pclk cycles later, and the next poll reads it within two.
+    localparam int STATUS_LAG_CYCLES = 3;
+    localparam int FREE_PCLK_CYCLES  = 3 + 1 + STATUS_LAG_CYCLES + 2;
+    localparam int FREE_CLK_CYCLES   = 3 + 1 + 256 + 8;
+
+    task automatic test_reset_presetn_last();
+        logic [31:0] status;
+        int          release_cycles;
+        real         release_at;
+        real         edge_gap;
+        real         released_at;
+        real         free_limit_ns;
+        real         sampled_at;
+        real         free_at;
+        real         first_transfer_at;
+        int          early_transfers;
+        bit          lag_failed;
+        bit          stream_watch;
+        longint      start;
+
+        // One block of a ramp. The defaults enable no channel, so no beat is due.
+        for (int t = 0; t < 128; t++) in_mem[t] = {16'(t), 16'(255 - t)};
+        first_transfer_at = -1.0;
+        early_transfers   = 0;
+        lag_failed        = 1'b0;
+        stream_watch      = 1'b1;
+
+        // Both resets together, as at power-up, then rst_n alone released
+        repeat (3) pclk_step();
+        rst_n   = 1'b0;
+        presetn = 1'b0;
+        clk_wait(2);
+        repeat (2) pclk_step();
+        checks_armed = 1'b1;
+        repeat (PRESETN_CYCLES) pclk_step();
+        registers_to_defaults();
+        clk_step();
+        rst_n = 1'b1;
+        release_cycles = random_range(test_state, 400, 1400);
+        note($sformatf("rst_n released with presetn held, presetn follows %0d clk cycles later", release_cycles));
+
+        fork
+            // The block is offered from the first clk cycle after rst_n
+            feed_samples(127);
+
+            // Every stream transfer, against the state of presetn
+            while (stream_watch) begin
+                @(clk_sample);
+                if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+                    if (first_transfer_at < 0.0) first_transfer_at = $realtime;
+                    if (presetn !== 1'b1) early_transfers++;
+                end
+            end
+
+            begin
+                // presetn released at a point of the clk cycle set by the seed, away from pclk edges
+                clk_wait(release_cycles);
+                do begin
+                    release_at = $realtime + real'(random_range(test_state, 0, 1000)) / 1000.0 * clk_period_ns;
+                    edge_gap   = next_pclk_edge(release_at) - release_at;
+                end while (edge_gap < 0.1 || edge_gap > PCLK_PERIOD_NS - 0.1);
+                #(release_at - $realtime);
+                presetn     = 1'b1;
+                released_at = $realtime;
+                note($sformatf("presetn released, %0d stream transfers so far", in_count));
+
+                // The clk side leaves reset only at the take of a set from pclk
+                if (early_transfers > 0) begin
+                    fail($sformatf("%0d stream transfers were accepted while presetn was asserted, the first at %0.3f ns",
+                                   early_transfers, first_transfer_at));
+                end
+
+                // STATUS polled from the first cycle after the pclk side has left reset
+                @(posedge pclk);
+                repeat (2) pclk_step();
+                free_limit_ns = FREE_PCLK_CYCLES * PCLK_PERIOD_NS + FREE_CLK_CYCLES * clk_period_ns;
+                free_at       = -1.0;
+                sampled_at    = $realtime - PCLK_DRIVE_NS + PCLK_PERIOD_NS;
+                while (free_at < 0.0 && sampled_at - released_at <= free_limit_ns) begin
+                    read_status(status);
+                    if (status[CLK_RESET] && first_transfer_at >= 0.0 && !lag_failed
+                        && first_transfer_at < sampled_at - STATUS_LAG_CYCLES * PCLK_PERIOD_NS) begin
+                        lag_failed = 1'b1;
+                        fail($sformatf("stream transfer at %0.3f ns, but STATUS %08h sampled at %0.3f ns still reports CLK_RESET",
+                                       first_transfer_at, status, sampled_at));
+                    end
+                    if (status[2:0] == 3'b000) free_at = sampled_at;
+                    sampled_at = $realtime - PCLK_DRIVE_NS + PCLK_PERIOD_NS;
+                end
+                if (free_at < 0.0) begin
+                    fail($sformatf("STATUS still %08h %0.0f ns after presetn release with no further input, limit %0.0f ns",
+                                   status, $realtime - released_at, free_limit_ns));
+                end else begin
+                    note($sformatf("STATUS shows the shadow set free %0.0f ns after presetn release (limit %0.0f ns)",
+                                   free_at - released_at, free_limit_ns));
+                end
+
+                // The block held off is taken once the clk side is ready
+                start = clk_cycle;
+                while (in_count < 128 && clk_cycle - start < 2 * BLOCK_CYCLES) clk_step();
+                if (in_count < 128) begin
+                    fail($sformatf("only %0d of the 128 offered samples were accepted after presetn release", in_count));
+                    feed_abort = 1'b1;
+                end else if (first_transfer_at >= released_at) begin
+                    note($sformatf("first stream transfer %0.0f ns after presetn release", first_transfer_at - released_at));
+                end
+
+                // It runs with every channel disabled, then the shadow set takes writes
+                clk_wait(2 * BLOCK_CYCLES);
+                read_status(status);
+                if (status[2:0] != 3'b000) fail($sformatf("STATUS %08h after the block, the shadow set is busy", status));
+                expect_register_defaults("after presetn released last");
+                reg_write(ADDR_EDGE0, 32'h0000_2010);
+                reg_expect(ADDR_EDGE0, 32'h0000_2010, 32'hFFFFFFFF, "after presetn released last");
+                reg_write(ADDR_ENABLE, 32'h0000_0003);
+                reg_expect(ADDR_ENABLE, 32'h0000_0003, 32'hFFFFFFFF, "after presetn released last");
+                stream_watch = 1'b0;
+            end
+        join
+    endtask
+
+    // ------------------------------------------------------------------------
+    // reset_apb_access: APB accesses while presetn is asserted and one set up
+    // in the first pclk cycle after its release
+    // ------------------------------------------------------------------------
+
+    localparam logic [31:0] INDEX_PROBE         = 32'h0000_0155;
+    localparam int          PRESETN_SYNC_CYCLES = 3;
+    localparam int          ACCESS_TRIALS       = 4;
+
+    task automatic presetn_access_trial(input int trial, input bit first_write);
+        logic [31:0] mark;
+        logic [31:0] data;
+        logic [31:0] expected;
+        logic        error;
+        real         release_at;
+        real         edge_gap;
+        real         first_edge;
+        string       access;
+        string       outcome;
+
+        // A value that presetn must clear
+        mark = 32'h2A0 + 32'(trial);
+        reg_write(ADDR_COEF_INDEX, mark);
+        reg_expect(ADDR_COEF_INDEX, mark, 32'hFFFFFFFF, "before presetn");
+
+        // presetn over a write and a read, neither of which may end with OKAY
+        presetn = 1'b0;
+        registers_to_defaults();
+        apb_transfer(1'b1, ADDR_COEF_INDEX, INDEX_PROBE, EITHER, data, error);
+        if (error !== 1'b1) fail($sformatf("trial %0d: write of COEF_INDEX while presetn is asserted ended with OKAY", trial));
+        apb_transfer(1'b0, ADDR_STATUS, 32'h0, EITHER, data, error);
+        if (error !== 1'b1) begin
+            fail($sformatf("trial %0d: read of STATUS while presetn is asserted ended with OKAY, returning %08h", trial, data));
+        end
+
+        // Released at a point of the pclk cycle set by the seed, away from its edges
+        do begin
+            release_at = $realtime + 0.1 + real'(random_range(test_state, 0, 1000)) / 1000.0 * (PCLK_PERIOD_NS - 0.2);
+            edge_gap   = next_pclk_edge(release_at) - release_at;
+        end while (edge_gap < 0.1 || edge_gap > PCLK_PERIOD_NS - 0.1);
+        #(release_at - $realtime);
+        presetn = 1'b1;
+
+        // Set up in the cycle after the first rising pclk edge that follows.
+        // Wait states up to the synchronizer depth are allowed, for an access
+        // held until the pclk side has left reset and then carried out.
+        pclk_step();
+        first_edge         = $realtime - PCLK_DRIVE_NS;
+        apb_wait_allowance = PRESETN_SYNC_CYCLES;
+        if (first_write) begin
+            apb_transfer(1'b1, ADDR_COEF_INDEX, INDEX_PROBE, EITHER, data, error);
+        end else begin
+            apb_transfer(1'b0, ADDR_STATUS, 32'h0, EITHER, data, error);
+        end
+        apb_wait_allowance = 0;
+        access  = first_write ? "COEF_INDEX write" : "STATUS read";
+        outcome = (error === 1'b1) ? "apb_pslverr" : "OKAY";
+        note($sformatf("trial %0d: presetn released %0.3f ns before a rising pclk edge, %s in the next cycle ends with %s after %0d wait states",
+                       trial, edge_gap, access, outcome, apb_waits));
+        if (!first_write && error === 1'b0 && data !== 32'h0000_0001) begin
+            fail($sformatf("trial %0d: STATUS read set up in the first pclk cycle after presetn release ended with OKAY and returned %08h, expected 00000001",
+                           trial, data));
+        end
+
+        // Read back from the fourth pclk cycle after the release
+        while ($realtime < first_edge + 3 * PCLK_PERIOD_NS) pclk_step();
+        expected = (first_write && error === 1'b0) ? INDEX_PROBE : 32'h0;
+        reg_read(ADDR_COEF_INDEX, data);
+        if (data !== expected) begin
+            fail($sformatf("trial %0d: COEF_INDEX reads %08h from the fourth pclk cycle after presetn release, expected %08h after a %s that ended with %s",
+                           trial, data, expected, access, outcome));
+        end
+        reg_expect(ADDR_STATUS, 32'h0000_0001, 32'hFFFFFFFF, "after presetn alone with no block");
+    endtask
+
+    task automatic test_reset_apb_access();
+        power_up();
+        for (int trial = 0; trial < ACCESS_TRIALS; trial++) presetn_access_trial(trial, trial % 2 == 0);
+
+        // The register side takes writes again
+        reg_write(ADDR_COEF_INDEX, INDEX_PROBE);
+        reg_expect(ADDR_COEF_INDEX, INDEX_PROBE, 32'hFFFFFFFF, "after the presetn trials");
+    endtask
+
+    // ------------------------------------------------------------------------
     // coef_reset: rst_n in each cycle of a coefficient write and in the copy
     // ------------------------------------------------------------------------
 
@@ -1940,6 +2194,7 @@ module fcf_tb;
         hold_input_stall     = 0;
         apb_aligned_at       = -1.0;
         apb_waits            = 0;
+        apb_wait_allowance   = 0;
         segment              = 0;
         n_in                 = 0;
         n_out                = 0;
@@ -2013,6 +2268,7 @@ module fcf_tb;
             "registers":  test_registers();
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
+        run_also_test();
         finish_run();
     end
 
