@@ -41,23 +41,6 @@ ifneq ($(filter eco_c,$(FLOW_VARIANT)),)
 export FCF_ECO_ANTENNA_GUIDES = 1
 endif
 
-# ------------------------------------------------------------------------------
-# Nets along given paths
-# ------------------------------------------------------------------------------
-
-# net9316 (wire9317 at x 1,734, y 826 um to u_out_ram1's din0[7] on the
-# macro's west edge at x 1,685, y 582 um, and a scan input beside the
-# driver) has run around u_out_ram1's east side since the revision's
-# detailed route: 2,285 um of wire, most of it on met1 and met2, reaching
-# y 41 and x 2,134 um, for pins 293 um apart. Sign-off of run r39 found
-# din0[7] at 1.797 ns of slew at ss (limit 1.5 ns). The third pass routes it
-# again west along y 826 um, down the channel between u_coef_ram1 and
-# u_out_ram1 at x 1,650 um and east to the pin (fcf_net_path.tcl), beside
-# clk_feed_0's path (config_bandpower_eco.mk).
-ifneq ($(filter eco_c,$(FLOW_VARIANT)),)
-export FCF_ECO_NET_PATH += net9316:1650,826:1650,582
-endif
-
 # A round also routes again every net whose wire misses one of its loads,
 # as the timer finds it in the round's extraction (fcf_eco_antenna.tcl). In
 # run r40 the third pass left one pin of net8069 without wire, and sign-off
