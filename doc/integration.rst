@@ -53,27 +53,39 @@ ports do after each release is listed below.
 =======  ===========================================  =============================================
 Reset    Held after release                           First access
 =======  ===========================================  =============================================
-rst_n    s_axis_tready and m_axis_tvalid low for up   a stream transfer may be offered in the first
-         to 3 clk cycles                              clk cycle after release and is taken once
-                                                      s_axis_tready is high
-presetn  apb_pready high and the APB ignored for up   an APB access may start in the first pclk
-         to 3 pclk cycles                             cycle after the pclk side has left reset
+rst_n    s_axis_tready low until the clk side has     a stream transfer may be offered in the first
+         taken the committed set, which needs the     clk cycle after release and is taken once
+         pclk side out of reset. With pclk running    s_axis_tready is high
+         it rises at the 7th clk edge after release
+         (the 8th when late). m_axis_tvalid low
+         until the first output (fcf interface,
+         sections 6.1 and 6.3)
+presetn  every APB access ends with apb_pslverr high  an APB access may start in the first pclk
+         and no wait state, and changes nothing,      cycle after the pclk side has left reset
+         until the pclk side leaves reset at the
+         2nd pclk edge after release (the 3rd when
+         late), and so does one whose setup cycle
+         ends at that edge (fcf interface, section
+         6.2)
 =======  ===========================================  =============================================
 
 Each reset may be asserted alone at any time, and the interface document
 (section 6) gives what each one clears and keeps. At power-up both are
 asserted, each for at least its minimum length, and either may be released
 first. The testbench releases them in both orders. The block then starts with
-every channel disabled, and the clk side takes the default settings as it
-leaves reset and copies coefficient memory 0 into memory 1. After presetn
-alone the defaults are taken at the next block boundary, which needs input
-samples (fcf interface, section 5.3).
+every channel disabled. The clk side takes the default settings without input
+once both sides have left reset and the pclk side's commit request has
+crossed to clk, and then copies coefficient memory 0 into memory 1. No input
+sample is accepted before that take, so the stream also waits for presetn's
+release. After presetn alone the defaults are taken at a block boundary after
+the release, which needs input samples (fcf interface, sections 5.3 and 6.2).
 
 Writes to the shadow set are refused until COMMIT_PENDING, COPY_PENDING and
 CLK_RESET in STATUS are all 0, so software should read STATUS until they
-clear before it loads coefficients. The coefficient memories are never
-cleared, so they must be loaded after every presetn before a channel is
-enabled.
+clear before it loads coefficients. A read that ends with apb_pslverr high
+was made while the register side was in reset and returns 0, which is not a
+status. The coefficient memories are never cleared, so they must be loaded
+after every presetn before a channel is enabled.
 
 3 Clock insertion delay
 =======================

@@ -84,7 +84,8 @@ Every other port has the same function and timing in both revisions.
 
 A sample is transferred on each rising edge of clk at which s_axis_tvalid and
 s_axis_tready are both high. s_axis_tready is low while rst_n is asserted and
-until the clk side has left reset (section 6). The block does not depend on
+after its release until the clk side has taken the committed set (section
+6.1), so no block starts before that take. The block does not depend on
 s_axis_tvalid to assert s_axis_tready, and s_axis_tready can fall at any cycle
 when the input buffer is full.
 
@@ -118,8 +119,12 @@ block: sample numbering and the block boundary (section 5.3) go on.
 m_axis_tvalid, once high, stays high with m_axis_tdata and m_axis_tdest
 unchanged until the transfer. m_axis_tvalid is low while rst_n is asserted.
 When m_axis_tready is held low, the block buffers up to two blocks of output
-and then holds s_axis_tready low; no sample is dropped or repeated at either
-port. Only a channel's last inverse stage waits for output space, so blocks
+and then holds s_axis_tready low. No sample is dropped or repeated at either
+port. How many input samples are accepted after m_axis_tready falls is free.
+With the enables unchanged and at least one channel enabled it is at most
+776 (six input halves and the 8-entry FIFO), which is the number accepted
+when m_axis_tready is low from the release of rst_n. Only a channel's last
+inverse stage waits for output space (specification, section 6.2), so blocks
 in which no channel is enabled keep accepting input while the output is
 held.
 
@@ -129,10 +134,10 @@ held.
 With four channels enabled, input offered in every cycle and m_axis_tready
 held high, the block completes one block every 1,536 clk cycles or fewer
 (figure block_cycles). With input offered at one sample every 12 cycles, the
-time from the transfer of a block's last input sample to the first cycle in
-which m_axis_tvalid is high with that block's first channel 0 sample is at
-most 640 clk cycles (figure latency_cycles). Section 6 of the specification
-derives both figures.
+latency of a block is at most 640 clk cycles (figure latency_cycles). It is
+counted in clk cycles from the edge of the block's last input transfer to the
+first edge at which m_axis_tvalid is sampled high with the block's first
+channel 0 sample. Section 6 of the specification derives both figures.
 
 4 Registers
 ===========
@@ -141,11 +146,12 @@ derives both figures.
 ----------
 
 Registers are 32 bits wide at word addresses (apb_paddr[1:0] is ignored).
-Accesses follow APB3. A register marked pclk completes with no wait state. An
-access to COEF_DATA waits for the clk side, with apb_pready low for at most 16
-pclk cycles. An access to an address that is not in the table below, nor in
-the table of section 4.5 in the band-power revision, completes with
-apb_pslverr high, reads 0 and changes nothing. Bits not listed read 0 and
+Accesses follow APB3. Every access but an accepted one to COEF_DATA
+completes with no wait state. An accepted access to COEF_DATA waits for the
+clk side, with apb_pready low for at most 16 pclk cycles. An access to an
+address that is not in the table below, nor in the table of section 4.5 in
+the band-power revision, completes with apb_pslverr high, reads 0 and changes
+nothing. Bits not listed read 0 and
 ignore writes. A read of any register but COEF_DATA returns the value that
 the register has in the setup cycle of the access, and a write takes effect
 at the pclk edge that ends the access phase.
@@ -182,16 +188,21 @@ Bits   Name            Kind   Meaning
 [0]    COMMIT_PENDING  R      a commit is requested and not yet taken by the engine
 [1]    COPY_PENDING    R      the engine is copying the active coefficients into the
                               shadow
-[2]    CLK_RESET       R      the clk side is in reset
+[2]    CLK_RESET       R      the clk side is in reset, or has not yet taken the
+                              committed set after rst_n (section 6.1)
 [3]    FWD_SAT         W1C    a forward transform stage saturated
 [7:4]  INV_SAT         W1C    bit c: the mask or an inverse stage of channel c
                               saturated
 =====  ==============  =====  ======================================================
 
-After presetn, COMMIT_PENDING is 1 (section 6.2), COPY_PENDING and CLK_RESET
-follow the clk side, and FWD_SAT and INV_SAT are 0. The clk-side bits reach
-STATUS through two-stage synchronizers, so they lag the clk side by up to
-three pclk cycles. A saturation event sets its bit within eight pclk cycles.
+After presetn, COMMIT_PENDING is 1 (section 6.2) and FWD_SAT and INV_SAT
+are 0. CLK_RESET reads 1 and COPY_PENDING 0 in the first two pclk cycles
+after the pclk side has left reset (section 6.2), while their synchronizers
+settle, and then they follow the clk side. The clk-side bits reach STATUS through
+two-stage synchronizers, so they lag the clk side by up to three pclk cycles.
+A saturation event sets its bit within eight pclk cycles. An event while
+presetn is asserted or in the first four pclk cycles after its release may be
+lost.
 
 4.3 Shadow set and commit
 -------------------------
@@ -202,13 +213,13 @@ revision, POWER_BLOCKS and POWER_THRESHOLD into the committed set, and makes
 the shadow coefficients the committed coefficients. The
 engine takes the committed set at a block boundary (section 5.3) once the
 request has crossed into the clk domain. Counted from the rising edge of pclk
-that ends the write, a boundary that comes at least 3 pclk and 4 clk cycles
-later always takes it, and one that comes less than 1 pclk and 2 clk cycles
-later never does. A boundary in between may take it or leave it to the next
-boundary, and a testbench must accept both outcomes. It takes the whole set in one step, so
-that enables, edge bins and coefficients change together. From
-then on the block's forward transform and every inverse transform of that
-block use the new set. COMMIT_PENDING is 1 from the write until that boundary.
+that ends the write, a boundary that comes at least 3 pclk cycles plus 4 clk
+cycles later always takes it, and one that comes less than 1 pclk cycle plus
+2 clk cycles later never does. A boundary in between may take it or leave it
+to the next boundary, and a testbench must accept both outcomes. It takes
+the whole set in one step, so that enables, edge bins and coefficients change
+together. From then on the block's forward transform and every inverse
+transform of that block use the new set. COMMIT_PENDING is 1 from the write until that boundary.
 
 After taking a commit, the engine copies the new active coefficients into the
 other coefficient memory, which becomes the new shadow. COPY_PENDING is 1
@@ -229,8 +240,9 @@ The shadow set is busy while COMMIT_PENDING, COPY_PENDING or CLK_RESET is 1.
 While it is busy, a write to CONTROL with COMMIT = 1, ENABLE, EDGE0 to EDGE3,
 POWER_BLOCKS, POWER_THRESHOLD or COEF_DATA, and a read of COEF_DATA, complete
 at once with apb_pslverr high and change nothing (COEF_INDEX does not
-advance; a read returns 0). STATUS, COEF_INDEX, POWER_STATUS,
-POWER_IRQ_ENABLE and reads of the other registers are always accepted.
+advance, and a read returns 0). STATUS, COEF_INDEX, POWER_STATUS,
+POWER_IRQ_ENABLE and reads of the other registers are accepted whenever the
+pclk side is out of reset (section 6.2).
 
 An access to COEF_DATA that is waiting for the clk side when the pclk side
 sees CLK_RESET completes at once with apb_pslverr high. A write so ended has
@@ -352,8 +364,9 @@ after the edge at which its last sample (sample 128k + 127) is transferred,
 whenever the engine is waiting for that block. The engine waits for every
 block when m_axis_tready is held high and each block's last sample is
 transferred at least 1,536 clk cycles after the previous block's, as at the
-slice rate of section 3.3. Otherwise a boundary can come later, after the
-previous block's last butterfly.
+slice rate of section 3.3. Otherwise the boundary is the later of the edge D_in
+cycles after that transfer and the clk edge that ends the previous block's
+last butterfly (specification, section 10.4).
 
 6 Resets
 ========
@@ -362,18 +375,38 @@ previous block's last butterfly.
 ---------------
 
 rst_n is asserted asynchronously and released through a two-stage
-synchronizer on clk. Its minimum length is 12 clk cycles. While it is asserted
-and for up to three clk cycles after its release, s_axis_tready and
-m_axis_tvalid are low. rst_n alone:
+synchronizer on clk. Its minimum length is 12 clk cycles. rst_n alone:
 
 - drops every block in flight, the input buffer and the output buffer;
 - restarts sample numbering at 0, so the first block after the reset has zeros
   in its old half;
 - keeps every APB register, the committed set and the contents of both
-  coefficient memories;
-- after release, makes the committed set active at once (with the coefficient
-  memory that was last committed as active) and then copies it into the
-  shadow memory, with COPY_PENDING high until the copy ends.
+  coefficient memories, and leaves COMMIT_PENDING as it is;
+- after release, takes the committed set (with the coefficient memory that was
+  last committed as active) as soon as the commit request that the pclk side
+  raises while it sees CLK_RESET reaches the clk side, and then copies it into
+  the shadow memory. A commit that is pending when rst_n asserts is taken by
+  this take after release.
+
+m_axis_tvalid is low while rst_n is asserted. s_axis_tready is low while it
+is asserted and until the take after release, so no block starts before the
+take. The take comes at the later of the sixth rising edge of clk after the
+release and the fourth rising edge of clk after the pclk edge that raises the
+request, each one edge later when its synchronizer resolves late.
+s_axis_tready rises at the next rising edge of clk. The pclk side raises the
+request at the third rising edge of pclk after rst_n asserts, or later while
+the acknowledge of an earlier take is still crossing to pclk. When presetn was
+asserted too, it raises the request at the first rising edge of pclk after
+the pclk side has left reset (section 6.3). With the pclk side running and
+rst_n asserted for at least its minimum length, the request is in place in
+time, and s_axis_tready rises at the seventh rising edge of clk after the
+release, or the eighth when the synchronizer resolves late. Only when rst_n
+asserts while that acknowledge is crossing and synchronizers resolve late can
+it rise later, by the eleventh edge at most.
+
+CLK_RESET reads 1 from the second rising edge of pclk after rst_n asserts
+until the second after the take, each the third when the synchronizer
+resolves late. COPY_PENDING then reads 1 until the copy ends (section 4.3).
 
 A coefficient write that is reaching its memory when rst_n asserts is either
 completed or dropped whole, because the flip-flops that drive memory select,
@@ -399,9 +432,16 @@ In the band-power revision rst_n alone also:
 -----------------
 
 presetn is asserted asynchronously and released through a two-stage
-synchronizer on pclk. Its minimum length is 4 pclk cycles. apb_pready is high
-and the block ignores the APB while presetn is asserted and for up to three
-pclk cycles after its release. presetn alone:
+synchronizer on pclk. Its minimum length is 4 pclk cycles. The pclk side
+leaves reset at the second rising edge of pclk after the release, or the third
+when the synchronizer resolves late. While presetn is asserted and until the
+pclk side has left reset, apb_pready and apb_pslverr are high. Every access in
+that time, and an access whose setup cycle ends at the edge at which the pclk
+side leaves reset, therefore completes with no wait state and apb_pslverr
+high, reads 0 and changes nothing. An access in progress when presetn asserts
+completes in the same way. apb_pslverr stays 1 until the edge that ends the
+setup cycle of the first access after the pclk side has left reset. presetn
+alone:
 
 - returns every register to its reset value: ENABLE 0, EDGE0 to EDGE3 0x0000FF00,
   COEF_INDEX 0 and the sticky STATUS bits 0, and in the band-power revision
@@ -410,9 +450,12 @@ pclk cycles after its release. presetn alone:
   presetn is asserted;
 - makes these defaults the committed set, with coefficient memory 0 as the
   committed coefficients, and leaves that commit pending (COMMIT_PENDING = 1);
-- leaves the clk side running: the engine takes the defaults at its next block
-  boundary, so all channels are disabled from that block on, and then copies
-  memory 0 into memory 1;
+- leaves the clk side running. The engine takes the defaults at a block
+  boundary after the release, with the window of section 4.3 counted from the
+  pclk edge at which the pclk side leaves reset, so all channels are disabled
+  from that block on, and then copies memory 0 into memory 1. A commit that was
+  pending when presetn asserted may still be taken by a boundary up to three
+  clk cycles after the assertion;
 - in the band-power revision, reports no interval that ends before the engine
   has taken the defaults. The first report after presetn is that of the first
   interval of the defaults, which is one block long with every channel
@@ -426,26 +469,43 @@ be loaded again before a channel is enabled.
 
 With both resets asserted, each for at least its minimum length, the block
 starts as after power-up: channels disabled, edge bins 0 to 255, coefficient
-memory 0 active and copied into memory 1, sample numbering at 0. The clk side
-takes the committed defaults as it leaves reset, so COMMIT_PENDING clears
-without waiting for a block boundary. In the band-power revision the first
-interval starts at that take, and the registers of section 4.5 keep their
-reset values until its report.
+memory 0 active and copied into memory 1, sample numbering at 0. In either
+order of release the clk side takes the committed defaults at the take after
+rst_n (section 6.1), without waiting for a block boundary or input. Its
+request is raised at the first rising edge of pclk after the pclk side has
+left reset, so s_axis_tready stays low while presetn is asserted.
+
+When presetn is released last, the request is raised at the third rising edge
+of pclk after presetn's release. The take comes at the fourth rising edge of
+clk after that edge, and s_axis_tready rises at the fifth. From the first
+access after the pclk side has left reset, STATUS reads 0x05 (COMMIT_PENDING
+and CLK_RESET). CLK_RESET clears at the fifth or sixth rising edge of pclk
+after presetn's release, and COMMIT_PENDING one edge later. COPY_PENDING
+reads 1 from the edge at which CLK_RESET clears until the copy ends. Each of
+these edges comes up to three pclk edges later when synchronizers resolve
+late. When rst_n is released last, STATUS reads 0x05 until the take after
+release reaches it (section 6.1), and COMMIT_PENDING clears one pclk edge
+after CLK_RESET.
+
+In the band-power revision the first interval starts at that take, and the
+registers of section 4.5 keep their reset values until its report.
 
 The band-power revision keeps both minimum lengths. Every flip-flop that it
 adds and a reset must clear is cleared asynchronously as the reset asserts.
 The clk side cannot become ready again before the pclk side has seen it in
 reset, because the take after release waits for a commit request from pclk.
 
-A COEF_DATA write that is in progress when presetn asserts either changes its
-one coefficient or changes nothing.
+A COEF_DATA write that is in progress when presetn asserts ends with
+apb_pslverr high, and either changes its one coefficient or changes nothing.
 
 6.4 First access after reset
 ----------------------------
 
 An APB access may start in the first pclk cycle after the pclk side has left
-reset. A stream transfer may be offered in the first clk cycle after rst_n is
-released; it is accepted once s_axis_tready is high.
+reset (section 6.2). One whose setup cycle comes earlier ends with apb_pslverr
+high and has no effect. A stream transfer may be offered in the first clk
+cycle after rst_n is released, and it is accepted once s_axis_tready is high
+(section 6.1).
 
 In the band-power revision an access in that first cycle may read any
 register of section 4.5. It returns the reset value after presetn and the
@@ -502,8 +562,8 @@ progress                                   and the next starts with the take's
 Commit taken at the boundary after an      that interval is reported with its
 interval's last block                      own settings
 Commit whose block boundary comes from 1   that block or the next takes it, and
-pclk and 2 clk to 3 pclk and 4 clk cycles  the new interval starts with the
-after the write                            block that takes it (4.3)
+pclk cycle plus 2 clk cycles to 3 pclk     the new interval starts with the
+cycles plus 4 clk cycles after the write   block that takes it (4.3)
 rst_n while an interval is in progress     interval dropped, with results,
                                            status and irq kept (6.1)
 rst_n asserting from an interval's end to  one whole report of that interval or

@@ -269,8 +269,11 @@ last stage writes output indices r and r + 64 in cycle r and the stream reads
 at most one index per cycle, so it can never pass the writes.
 
 When the downstream holds m_axis_tready low, the sequencer does not start a
-channel's last inverse stage until that channel's area of the block two
-earlier has been read, and the input then backs up through s_axis_tready.
+channel's last inverse stage until its output area (block parity and
+channel, section 5.4), which holds the last block of the same parity with
+that channel enabled, has been read. The stage then starts in the second clk
+cycle after the transfer of that area's last sample, or when its drain ends
+if that is later. The input then backs up through s_axis_tready.
 
 7 Arithmetic
 ============
