@@ -219,7 +219,9 @@ cycles later always takes it, and one that comes less than 1 pclk cycle plus
 to the next boundary, and a testbench must accept both outcomes. It takes
 the whole set in one step, so that enables, edge bins and coefficients change
 together. From then on the block's forward transform and every inverse
-transform of that block use the new set. COMMIT_PENDING is 1 from the write until that boundary.
+transform of that block use the new set. COMMIT_PENDING is 1 from the write
+until the third rising edge of pclk after the take (the fourth when the
+synchronizer resolves late).
 
 After taking a commit, the engine copies the new active coefficients into the
 other coefficient memory, which becomes the new shadow. COPY_PENDING is 1
@@ -531,7 +533,7 @@ is pending
 COEF_DATA read while the mask reads the    no conflict: the mask reads the
 active coefficients                        active memory, the read goes to the
                                            shadow memory
-Commit requested while a block runs        taken at the next block boundary
+Commit requested while a block runs        taken at a later block boundary (4.3)
 Enable written while a block runs          shadow only, active after the commit
 Input offered while the engine reads the   buffered; s_axis_tready falls when
 input memories                             the buffer is full
