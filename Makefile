@@ -33,7 +33,10 @@ VIEWS_SRAM         := $(FLOW_WORK)/views
 OWN_OUT             = build/own_bandpower
 OWN_TARGETS         = --utilization 44 46
 include flow/config_bandpower_backend.mk
-else ifneq ($(REVISION),base)
+else ifeq ($(REVISION),base)
+FLOW_ECO_EXTRA     := $(CURDIR)/flow/config_eco.mk
+include flow/config_eco.mk
+else
 $(error REVISION is base or bandpower, not $(REVISION))
 endif
 
