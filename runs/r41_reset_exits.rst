@@ -1,0 +1,139 @@
+===============================================================================
+r41 reset exits mended, and both revisions laid out again
+===============================================================================
+
+Two defects at the exits from reset were found in the RTL of both
+revisions after their layouts (r34, r40). This run mended them, added a
+test of each to the bench, brought the interface, specification and
+integration notes in line, and started new layouts of both revisions on
+the mended RTL. Times are UTC on 2026-12-27 and 2026-12-28.
+
+The defects and the mend
+========================
+
+1. With both resets asserted and presetn released after rst_n, the input
+   port accepted a block and the engine ran it while STATUS still showed
+   CLK_RESET. The take of the committed set after rst_n was allowed outside
+   a block boundary only while no block had started
+   (``take = commit_valid & ~commit_ack & (blk_start | (need_set &
+   ~started))``), so the request that pclk raised on leaving reset waited
+   for the next block, and STATUS stayed 0x05 without further input.
+2. An APB access while the register side was in reset, and one whose
+   setup cycle was sampled in reset, completed with OKAY and had no effect:
+   the reset value of the response was ``pready`` 1 and ``pslverr`` 0.
+
+Commit 0c9e53c holds s_axis_tready low after rst_n until clk_ready, which
+the take sets, so no block starts before the take, and the take no longer
+needs the started flag. The response's reset value of pslverr is 1, so
+each such access ends with an error. The revision's RTL patch was
+regenerated on the mended base with the same edits and no other change.
+
+Bench
+=====
+
+Commit 22c3ee2 adds reset_presetn_last (after reset_both, seed 11) and
+reset_apb_access (after reset_apb, seed 7), selected with +also because
+sign-off allows twelve bench runs. On the RTL before the mend they fail in
+both revisions:
+
+::
+
+    BENCH FAIL 730161.105 ns: 128 stream transfers were accepted while presetn was asserted, the first at 719727.401 ns
+    BENCH FAIL 733714.109 ns: STATUS still 00000005 3553 ns after presetn release with no further input, limit 3513 ns
+    BENCH FAIL test reset_both seed 11: 8 errors
+    BENCH FAIL 740200.433 ns: trial 0: write of COEF_INDEX while presetn is asserted ended with OKAY
+    BENCH FAIL 741040.433 ns: trial 1: STATUS read set up in the first pclk cycle after presetn release ended with OKAY and returned 00000000, expected 00000001
+    BENCH FAIL test reset_apb seed 7: 12 errors
+
+On the mended RTL both benches pass (12 runs each). Sign-off's function
+groups on the mended RTL (``--only lock,design,bench,coverage,mutants -j
+2``) passed with the figures below, equal to r34's and r40's, and the same
+survivors (base 15, 24, 25, 91, 96; revision 26, 27, 91, 98).
+
+==========================  ===============  ===============
+Figure                      Base             Revision
+==========================  ===============  ===============
+block_cycles, latency       1,475, 547       1,475, 547
+lines, branches             99.53%, 99.13%   99.59%, 99.23%
+mutants, control mutants    90.0%, 90.0%     93.3%, 90.0%
+==========================  ===============  ===============
+
+Documents
+=========
+
+Interface 3.1, 4.2, 4.4, 6.1 to 6.4 and integration section 2 state the
+mended exits, and twelve other points a reader of the ports had to guess
+are closed (interface 3.2, 3.3, 4.1, 4.3, 5.3, section 7, specification
+6.2). The figures were measured on the mended RTL with a throwaway
+simulation harness, which is not kept: s_axis_tready rises at the seventh
+clk edge after rst_n alone (the take at the sixth); with presetn released
+last, the pclk side leaves reset at the second pclk edge, raises the
+request at the third, and s_axis_tready rises at the fifth clk edge after
+that (129 to 176 ns after the release); 776 samples are accepted with
+m_axis_tready low from reset; the latency is 547 cycles edge to edge.
+Several figures first proposed for these points did not match the RTL,
+and the documents carry the simulated ones.
+
+The third pass's path for net9316 (r40) is removed from the revision's
+settings (commit 5f5a3f4), since that name belongs to the old netlist;
+r40's layout is that of commit 6de29d1.
+
+Layouts
+=======
+
+The work folder of the earlier release run was not on this machine at
+the start of this run, so a clean clone of commit 0c9e53c in the cache
+folder ran ``make REVISION=base FLOW_CORES=8 SIGNOFF_CORES=8 layout`` and
+``make REVISION=bandpower FLOW_CORES=7 SIGNOFF_CORES=7 layout`` side by
+side from 22:53. It was pulled to ee6cb59 before any ECO pass began (the
+changes after 0c9e53c there are bench, documents and the third pass's
+settings).
+
+Base, stages to the final report: synthesis to global route 10 min,
+detailed route 1 h 25 min (23:03 to 00:29, beside the revision's), router
+markers 49,502, 35,370, 32,656, 10,515, 4,710, 2,952, 2,087, 1,691, 1,301,
+1,058, 600, 337, 327, 269 and 253 at iterations 0 to 14 (r32: 154 at the
+end). The flow's timing at ss: setup +0.108 ns after the clock tree,
+-0.482 ns on one endpoint after global route, -0.855 ns (TNS -1.154 ns)
+at the final report; hold at ff +0.054 to +0.055 ns.
+
+First ECO pass (00:30 to 01:28): sign-off's extraction of its source gave
+-1.408 ns (TNS -4.438 ns) at ss. The pass buffered net278 of the crossbar
+(u_engine/u_crossbar/_3319_ to wire6443, 473 um of wire) with wire9030, a
+buf_1, and routed the new net9029, for pins about 370 um apart, with 2,519
+um of wire north around u_bank1 (up to y 1,590 um). Sign-off's extraction
+of the pass's result then gave -6.494 ns (TNS -160.4 ns) at ss:
+
+::
+
+    1    0.507    9.290    6.705   15.909 ^ wire9030/X (sky130_fd_sc_hd__buf_1)
+                                             net9029 (net)
+                                    -5.857   slack (VIOLATED)
+
+(the flow's own report, u_engine/result_control[6] to
+u_engine/u_crossbar/launch[113]). The router ended the pass at 238
+markers, and a fresh check found 110. The base's passes had never run
+with the revision's guards against detours, and r34's base passes left no
+detoured net (the revision's detour report, run r35). Commit ae9a637 gives the base the same guards
+(flow/config_eco.mk: guide reach 40 um, bridge 150 um, the plain global
+reroute and the detour report). A second clone at commit e57f00f, with the
+base's stages to the final report copied from the first (their stamps
+match), runs the base's ECO passes with them from 01:41; its detour
+report counts 21 detoured nets in the detailed route, and its first pass
+gave 141 nets back their guides. The first clone's base passes go on
+without the guards, for comparison.
+
+Band-power revision: synthesis to global route 15 min. After global route
+the flow's timing at ss was -1.144 ns (TNS -24.7 ns), against +0.076 ns in
+r32: the repair before the antenna rounds began at -2.614 ns at 44
+endpoints in u_engine/u_transform (scaled_real[2][20] and its neighbours)
+and ended at +0.052 ns, and the rounds (1,908, 548, 243, 119 and 62 diodes)
+left -1.144 ns. Detailed routing from 23:08: 70,547, 55,672, 51,504,
+23,225, 12,959, 9,298, 7,583, 6,097, 4,716, 4,063 and 2,327 markers at
+iterations 0 to 10 (r32: 1,869 at iteration 9, 361 at the end).
+
+CI
+==
+
+``.ci/run`` on a clean clone of commit b70a412 with an empty HOME and
+FLOW_CORES=4: passed, 17 min 4 s, beside the layouts.

@@ -10,7 +10,7 @@ It comes in two revisions with the same outline and pins: the base, and the
 band-power revision, which adds per-channel band power with a threshold
 interrupt.
 
-| Base, final layout (run r34, commit 586a39f) | Band-power revision, rehearsal layout (run r40, commits 377c8ee and 62bd773; fails sign-off on one open net) |
+| Base, final layout of the RTL before the reset-exit mend (run r34, commit 586a39f) | Band-power revision, rehearsal layout of the RTL before the reset-exit mend (run r40, commits 377c8ee and 62bd773; fails sign-off on one open net) |
 |---|---|
 | ![Base layout](runs/r34_base_layout.png) | ![Band-power revision layout](runs/r40_bandpower_layout.png) |
 
@@ -21,7 +21,15 @@ lists them).
 
 ## Targets and results
 
-Base figures come from run r34, the sign-off of a `make signoff` from a
+Commit 0c9e53c mends two defects at the exits from reset in both
+revisions (fcf interface, sections 6.1 to 6.4): s_axis_tready now stays low
+after rst_n until the committed set is taken, and an APB access while the
+register side is in reset ends with apb_pslverr. The bench, coverage and
+mutant figures below are those of the mended RTL (run r41). Every layout
+figure comes from layouts of the RTL before the mend, since both revisions'
+new layouts (run r41) had not reached sign-off at commit time.
+
+Base layout figures come from run r34, the sign-off of a `make signoff` from a
 clean checkout of commit 586a39f (its layout equals r32's, and r37 and r39
 rebuilt it at later commits with every figure equal). Band-power figures
 come from run r40 unless a cell names another run: a rehearsal of the
@@ -34,11 +42,11 @@ rest on the typical view scaled to each corner and are estimates.
 
 | Target | Limit | Base | Band-power revision |
 |---|---|---|---|
-| Cycles per block, four channels | 1,536 | 1,475 (bench, r34) | 1,475 (bench, r40) |
-| Last input to channel 0 output | 640 cycles | 547 (bench, r34) | 547 (bench, r40) |
+| Cycles per block, four channels | 1,536 | 1,475 (bench, r41) | 1,475 (bench, r41) |
+| Last input to channel 0 output | 640 cycles | 547 (bench, r41) | 547 (bench, r41) |
 | Standard cells | about 36,000 | 43,907 (r34) | 50,529 synthesized (r27, r32), 48,766 besides buffers and ties after the ECO passes (r40); the unit 5,374 cells and 32,534 um2 synthesized, against an estimate of 3,000 cells |
-| Coverage, lines and branches | 90% | 99.5%, 99.1% (r34) | 99.59%, 99.23% (r40) |
-| Mutants caught | 85%, 70% | 27 of 30, 18 of 20 (r34) | 28 of 30, 18 of 20 (r40) |
+| Coverage, lines and branches | 90% | 99.53%, 99.13% (r41) | 99.59%, 99.23% (r41) |
+| Mutants caught | 85%, 70% | 27 of 30, 18 of 20 (r41) | 28 of 30, 18 of 20 (r41) |
 | Setup at ss, routed (sign-off) | 0 ns | +0.267 ns func, +1.086 ns shift (r34) | +0.155 ns func, +0.278 ns shift (r40) |
 | Hold, routed (sign-off) | 0 ns | +0.050 ns at ff (r34) | +0.087 ns at ff, +0.143 ns at tt (r40) |
 | Insertion delay of clk at ss | 3.5 ns | 2.993 ns (own check, mean 2.696; tt 1.676, ff 1.094) (r32, whose layout r34 repeats) | 3.533 ns at u_engine/u_crossbar/launch[61], behind clk_feed_7 (own check, fails; mean 2.928; tt 1.993, ff 1.288) (r40); open |
@@ -52,7 +60,7 @@ rest on the typical view scaled to each corner and are estimates.
 | Outline aspect, pins by side | about 1.3:1; west, east, south | 1.30; 34, 36, 104, none north (r32) | the base's (sign-off's frozen check, r40) |
 | Static IR drop per rail | 3% | 0.057% (estimate, r34) | 0.057% (estimate, r40) |
 | Power at the workload | none | 142 mW (estimate, r34) | 144.1 mW (estimate, r40) |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: only the die area goal open (r34) | SIGNOFF FAIL, 26 checks passed; failed routing, LVS and parasitics (all on net8069's open) and the record (no row yet) (r40); open |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: only the die area goal open (r34, RTL before the mend); the mended RTL's layout not yet signed off (r41), open | SIGNOFF FAIL, 26 checks passed; failed routing, LVS and parasitics (all on net8069's open) and the record (no row yet) (r40); open |
 
 Base sign-off by mode and corner (r34, printed by scripts/signoff_table.py
 from the sign-off report):
@@ -90,13 +98,15 @@ and its third pass with the antenna rounds, views, sign-off and own checks
 Neither revision is signed off, and release 1.0 is not made.
 
 Closed: specification and interface of both revisions, the design reviews,
-the bit-exact reference model and vectors, the base RTL, the self-checking
-testbench (12 runs pass on the RTL and in gate-level simulation on both
+the bit-exact reference model and vectors, the base RTL with the mended
+reset exits, the self-checking testbench (12 runs, two of them with the
+reset-exit tests, pass on the RTL and in gate-level simulation on both
 netlists, the five surviving mutants proved equivalent in the specification,
 section 11, where the band-power revision's four are shown to be the same
 changes), constraints by mode, the flow from synthesis to GDS with its
 three ECO passes and antenna rounds, built from an empty folder in one
-`make signoff` (r32, and again exactly in r34), the scan chains (shift simulation passes), the clock
+`make signoff` (r32, and again exactly in r34, on the RTL before the
+mend), the scan chains (shift simulation passes), the clock
 tree within the insertion cap at every corner and within the clock-pin slew
 limit, setup and hold at every mode and corner, and on the r32 and r34 layout a clean
 detailed route, LVS and DRC deck, no antenna net and no pin over a slew, load
@@ -116,6 +126,16 @@ Open, each listed with its figure in signoff/pending:
   overflow of 36,677; the band-power netlist 49,664 there).
 - POINTS_PER_CYCLE values 2 and 3 (not built).
 
+Not done yet, for both revisions:
+- A layout of the mended RTL that passes sign-off. In run r41 the base's
+  first ECO pass routed one new net around u_bank1 (2,519 um for pins
+  about 370 um apart) and the worst setup path came to -6.494 ns at ss;
+  since commit ae9a637 the base's passes use the revision's guards against
+  detours, and they were running when these figures were committed. The
+  revision's new layout was in detailed routing (2,327 markers at
+  iteration 10, against 1,869 at iteration 9 in r32), after a global route
+  with -1.144 ns of setup at ss in the transform datapath.
+
 Not done yet, for the band-power revision:
 - One open net in r40's layout: its third ECO pass left net8069
   (u_registers' scan enable) without wire to one load, which fails
@@ -130,31 +150,25 @@ Not done yet, for the band-power revision:
 - Its row in runs/signoff.csv, a layout that passes sign-off, and the
   release run.
 
-Since r34 the base's ECO scripts (flow/fcf_eco.tcl, fcf_eco_route.tcl,
-fcf_eco_antenna.tcl, fcf_pin_access.py, fcf_guides.tcl, fcf_net_path.tcl,
-backend.mk) gained the revision's options, each off unless the revision's
-settings name it. In r37 and r39 the base's ECO passes ran again at
-commits 73e9675, a4e21c7 and 8b33852 and gave r34's figures (the last two
-the same three databases byte for byte); the base has not been rebuilt at
-commits after 8b33852, whose changes to those scripts (the guide check
-moved into fcf_guides.tcl, net paths, checks in the antenna rounds) are
-each off for the base.
+The r34 and r40 layouts are built by the RTL and settings of commits
+586a39f and 6de29d1. Since then the revision's third pass no longer
+routes net9316 along a path (that name belongs to r40's netlist), and the
+base's ECO passes use the revision's guards against detours
+(flow/config_eco.mk).
 
 ## Release
 
 Release 1.0 is not made. The last whole release run is r34
 (runs/r34_release_run.rst): a `make signoff` of both revisions from a
 clean checkout of commit 586a39f, which rebuilt the base exactly; the
-revision's ECO passes there left 400 to 550 router markers each. The next one runs in a
-clean clone in the cache folder: its stages to the final report ran at
-commit 377c8ee (the revision's detailed route ended at 456 markers, as in
-every rehearsal since r36), and the clone was then pulled to commit
-3a04c2b to run the revision's ECO passes, whose first pass followed r38's
-marker for marker until the session ended (runs/r40_bandpower_feed_paths.rst).
-The release's `make signoff` resumes there from the stage stamps, which
-rerun a stage whenever the content of its inputs changes. Its record goes
-into runs/ when it ends. The figures in this README come from commits up to
-ed6c1a2 and the runs named in each cell.
+revision's ECO passes there left 400 to 550 router markers each. The
+release run of run r40 was not on this machine at the start of run r41.
+Run r41 laid both revisions out again from a clean clone of commit 0c9e53c
+in the cache folder, and its base ECO passes run again in a second clone
+at commit e57f00f (runs/r41_reset_exits.rst); `make signoff` resumes such
+a clone from its stage stamps, which rerun a stage whenever the content of
+its inputs changes. The figures in this README come from commits up to
+e57f00f and the runs named in each cell.
 
 ## Tools
 
