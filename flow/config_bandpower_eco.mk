@@ -148,6 +148,12 @@ export FCF_ECO_GUIDE_BRIDGE_UM = 150
 # has run with it yet.
 export FCF_ECO_GLOBAL_REROUTE = 1
 
+# The nets on either side of a buffer that a pass's repairs insert take the
+# guides of the net it was cut into (fcf_eco.tcl). In run r41 the base's
+# first pass, with the settings above, cut the crossbar's net275 and the
+# new net got 2,405 um of wire around u_bank1 for pins about 370 um apart.
+export FCF_ECO_GUIDE_INHERIT  = 1
+
 # ------------------------------------------------------------------------------
 # Router iterations of a pass
 # ------------------------------------------------------------------------------

@@ -20,3 +20,9 @@ export FCF_ECO_DETOUR_FACTOR   = 2.5
 export FCF_ECO_GUIDE_REACH_UM  = 40
 export FCF_ECO_GUIDE_BRIDGE_UM = 150
 export FCF_ECO_GLOBAL_REROUTE  = 1
+
+# The nets on either side of a buffer that a pass's repairs insert take the
+# guides of the net it was cut into (fcf_eco.tcl). With the settings above
+# alone, the first pass in run r41 cut the crossbar's net275 and routed the
+# new net9028 around u_bank1 in the same way (2,405 um, -4.204 ns at ss).
+export FCF_ECO_GUIDE_INHERIT   = 1

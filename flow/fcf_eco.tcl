@@ -357,6 +357,70 @@ puts "fcf eco: $macro_buffers macro outputs buffered"
 repair_design_helper
 repair_timing_helper
 
+# ------------------------------------------------------------------------------
+# Nets of the repairs' buffers
+# ------------------------------------------------------------------------------
+
+# With FCF_ECO_GUIDE_INHERIT set to 1, the nets on either side of every
+# buffer that the repairs inserted take the old guides of the net that the
+# buffer was cut into, so that the guide check below holds them to that
+# net's path. That net is found upstream through other new buffers, or is
+# the buffer's output net where that one kept the old name. A new net has
+# no old guides of its own: in run r41 the base's first pass, with the
+# guide check on, cut the crossbar's net275 (501 um of wire) with the buf_1
+# wire9029, and the new net9028 got 2,405 um of wire north around u_bank1
+# (0.402 pF, -4.204 ns of setup at ss).
+proc fcf_source_net {before net} {
+    set seen {}
+    while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
+        dict set seen [$net getName] 1
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL" || [dict exists $before [[$driver getInst] getName]]} {
+            return $net
+        }
+        set inputs [lmap iterm [[$driver getInst] getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}
+        }]
+        if {[llength $inputs] != 1} {
+            return $net
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return $net
+}
+
+if {[env_var_exists_and_non_empty FCF_ECO_GUIDE_INHERIT] && $::env(FCF_ECO_GUIDE_INHERIT)} {
+    set inherited 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} continue
+        set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        if {[llength $inputs] != 1 || [llength $outputs] != 1} continue
+        set in_net [[lindex $inputs 0] getNet]
+        set out_net [[lindex $outputs 0] getNet]
+        if {$in_net eq "NULL" || $out_net eq "NULL"} continue
+        set source [fcf_source_net $before $in_net]
+        if {$source ne "NULL" && [dict exists $old_guides [$source getName]]} {
+            set guides [dict get $old_guides [$source getName]]
+        } elseif {[dict exists $old_guides [$out_net getName]]} {
+            set guides [dict get $old_guides [$out_net getName]]
+        } else {
+            continue
+        }
+        foreach net [list $in_net $out_net] {
+            if {[dict exists $old_guides [$net getName]]} continue
+            dict set old_guides [$net getName] $guides
+            incr inherited
+        }
+    }
+    puts "fcf eco: $inherited nets of new buffers given the old guides of the net they were cut into"
+}
+
 # With FCF_ECO_ANTENNA_FIRST, antennas are repaired here, on the routed
 # source, before the pass's only router run: the diodes are new cells, so
 # their nets lose their wires and are routed again with the rest. A round
