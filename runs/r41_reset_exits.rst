@@ -118,10 +118,23 @@ detoured net (the revision's detour report, run r35). Commit ae9a637 gives the b
 (flow/config_eco.mk: guide reach 40 um, bridge 150 um, the plain global
 reroute and the detour report). A second clone at commit e57f00f, with the
 base's stages to the final report copied from the first (their stamps
-match), runs the base's ECO passes with them from 01:41; its detour
-report counts 21 detoured nets in the detailed route, and its first pass
-gave 141 nets back their guides. The first clone's base passes go on
-without the guards, for comparison.
+match), ran the base's first pass with them from 01:41. Its detour report
+counted 21 detoured nets in the detailed route, and the pass gave 141 nets
+back their guides, but it cut the next crossbar net, net275 (501 um of
+wire), with the buf_1 wire9029, and the new net9028 got 2,405 um of wire
+around u_bank1 in the same way (the flow's report: -4.204 ns at ss,
+0.402 pF). The guide check can only hold a net to old guides, and a net
+that a repair creates has none. Commit 5f09b20 gives the nets on either
+side of every buffer that a pass's repairs insert the old guides of the
+net it was cut into (FCF_ECO_GUIDE_INHERIT, base and revision); a dry run
+of that code on the pass's result found the source nets of 17 new
+buffers' nets, net9028 among them. The second clone, pulled to 5f09b20,
+runs the base's passes again from 02:37 (17 nets inherited guides, 144
+nets given back their guides).
+
+Without the guards, the first clone's second pass repaired the detoured
+path by resizing: the flow's report after it gave -0.101 ns at ss on one
+endpoint and hold +0.055 ns at ff; its third pass followed.
 
 Band-power revision: synthesis to global route 15 min. After global route
 the flow's timing at ss was -1.144 ns (TNS -24.7 ns), against +0.076 ns in

@@ -128,13 +128,16 @@ Open, each listed with its figure in signoff/pending:
 
 Not done yet, for both revisions:
 - A layout of the mended RTL that passes sign-off. In run r41 the base's
-  first ECO pass routed one new net around u_bank1 (2,519 um for pins
-  about 370 um apart) and the worst setup path came to -6.494 ns at ss;
-  since commit ae9a637 the base's passes use the revision's guards against
-  detours, and they were running when these figures were committed. The
-  revision's new layout was in detailed routing (2,327 markers at
-  iteration 10, against 1,869 at iteration 9 in r32), after a global route
-  with -1.144 ns of setup at ss in the transform datapath.
+  first ECO pass cut a crossbar net with a buffer and routed the new net
+  around u_bank1 (2,519 um for pins about 370 um apart), and the worst
+  setup path came to -6.494 ns at ss. Since commit ae9a637 the base's
+  passes use the revision's guards against detours, and since 5f09b20 the
+  nets of a repair's new buffer in either revision take the old guides of
+  the net it was cut into; the base's passes with both were running when
+  these figures were committed. The revision's new layout had finished
+  detailed routing (1,077 markers at iteration 13, against 463 in r32)
+  after a global route with -1.144 ns of setup at ss in the transform
+  datapath.
 
 Not done yet, for the band-power revision:
 - One open net in r40's layout: its third ECO pass left net8069
@@ -165,10 +168,10 @@ revision's ECO passes there left 400 to 550 router markers each. The
 release run of run r40 was not on this machine at the start of run r41.
 Run r41 laid both revisions out again from a clean clone of commit 0c9e53c
 in the cache folder, and its base ECO passes run again in a second clone
-at commit e57f00f (runs/r41_reset_exits.rst); `make signoff` resumes such
+at commit 5f09b20 (runs/r41_reset_exits.rst); `make signoff` resumes such
 a clone from its stage stamps, which rerun a stage whenever the content of
 its inputs changes. The figures in this README come from commits up to
-e57f00f and the runs named in each cell.
+5f09b20 and the runs named in each cell.
 
 ## Tools
 
