@@ -111,7 +111,7 @@ of the pass's result then gave -6.494 ns (TNS -160.4 ns) at ss:
                                     -5.857   slack (VIOLATED)
 
 (the flow's own report, u_engine/result_control[6] to
-u_engine/u_crossbar/launch[113]). The router ended the pass at 238
+u_engine/u_crossbar/launch[113]). The router ended the pass at 218
 markers, and a fresh check found 110. The base's passes had never run
 with the revision's guards against detours, and r34's base passes left no
 detoured net (the revision's detour report, run r35). Commit ae9a637 gives the base the same guards
@@ -128,9 +128,28 @@ that a repair creates has none. Commit 5f09b20 gives the nets on either
 side of every buffer that a pass's repairs insert the old guides of the
 net it was cut into (FCF_ECO_GUIDE_INHERIT, base and revision); a dry run
 of that code on the pass's result found the source nets of 17 new
-buffers' nets, net9028 among them. The second clone, pulled to 5f09b20,
-runs the base's passes again from 02:37 (17 nets inherited guides, 144
-nets given back their guides).
+buffers' nets, net9028 among them.
+
+The second clone, pulled to 5f09b20, ran the base's first pass again from
+02:37 to 03:36: 17 nets of new buffers took their source net's guides and
+144 nets were given back their guides. Router markers 9,346, 2,743, 2,180,
+1,039, 832, 598, 512, 482, 463, 456, 320, 290, 287, 277 and 277 at
+iterations 0 to 14; a fresh check found 172. The worst path no longer
+crosses a detour:
+
+==================================  ==============  ==============  ==============
+First pass                          no guards       guards          guards, inherit
+==================================  ==============  ==============  ==============
+flow's report, setup at ss (ns)     -5.857          -4.204          +0.144
+sign-off extraction, setup at ss    -6.494          not run         -0.218
+sign-off extraction, TNS at ss      -160.4          not run         -0.218
+flow's report, hold at ff (ns)      +0.058          +0.053          +0.053
+router markers at the end           218             218             277
+==================================  ==============  ==============  ==============
+
+Its second pass (5 nets of new buffers given their source net's guides,
+20 cells changed, 771 nets routed again) was running when this record was
+written.
 
 Without the guards, the first clone's second pass repaired the detoured
 path by resizing: the flow's report after it gave -0.101 ns at ss on one
@@ -142,11 +161,27 @@ r32: the repair before the antenna rounds began at -2.614 ns at 44
 endpoints in u_engine/u_transform (scaled_real[2][20] and its neighbours)
 and ended at +0.052 ns, and the rounds (1,908, 548, 243, 119 and 62 diodes)
 left -1.144 ns. Detailed routing from 23:08: 70,547, 55,672, 51,504,
-23,225, 12,959, 9,298, 7,583, 6,097, 4,716, 4,063 and 2,327 markers at
-iterations 0 to 10 (r32: 1,869 at iteration 9, 361 at the end).
+23,225, 12,959, 9,298, 7,583, 6,097, 4,716, 4,063, 2,327, 1,269, 1,077
+and 969 markers at iterations 0 to 13 (r32: 1,869 at iteration 9, 463 at
+iteration 13), iterations 9 to 13 taking 22 to 42 min each. Iteration 14
+was running when this record was written, so the revision's ECO passes,
+which now run with the guide inheritance above, have not started.
 
 CI
 ==
 
-``.ci/run`` on a clean clone of commit b70a412 with an empty HOME and
-FLOW_CORES=4: passed, 17 min 4 s, beside the layouts.
+``.ci/run`` on a clean clone with an empty HOME and FLOW_CORES=4, beside
+the layouts: passed at commit b70a412 (17 min 4 s) and at 3afc02e (19 min
+33 s).
+
+Not done in this run
+====================
+
+Neither new layout has reached sign-off: the base's second and third
+passes, antenna rounds, views, sign-off and own checks, and all of the
+revision's ECO passes remain. The first clone's base passes without the
+guards ran on for comparison and did not finish either. Left alone: why
+the revision's global route and detailed route came out so much worse
+than r32's on a netlist that differs only in the reset exits (the repair
+at global route began at -2.614 ns in the transform, r32 +0.076 ns at the
+stage's end).

@@ -133,11 +133,13 @@ Not done yet, for both revisions:
   setup path came to -6.494 ns at ss. Since commit ae9a637 the base's
   passes use the revision's guards against detours, and since 5f09b20 the
   nets of a repair's new buffer in either revision take the old guides of
-  the net it was cut into; the base's passes with both were running when
-  these figures were committed. The revision's new layout had finished
-  detailed routing (1,077 markers at iteration 13, against 463 in r32)
-  after a global route with -1.144 ns of setup at ss in the transform
-  datapath.
+  the net it was cut into. With both, the base's first pass left -0.218 ns
+  at ss on one endpoint in sign-off's extraction (r41), and its second
+  pass was running when these figures were committed. The revision's new
+  layout was in its last detailed-route iteration (969 markers at
+  iteration 13, against 463 in r32), after a global route with -1.144 ns
+  of setup at ss in the transform datapath, so its ECO passes have not
+  run.
 
 Not done yet, for the band-power revision:
 - One open net in r40's layout: its third ECO pass left net8069
