@@ -162,10 +162,13 @@ endpoints in u_engine/u_transform (scaled_real[2][20] and its neighbours)
 and ended at +0.052 ns, and the rounds (1,908, 548, 243, 119 and 62 diodes)
 left -1.144 ns. Detailed routing from 23:08: 70,547, 55,672, 51,504,
 23,225, 12,959, 9,298, 7,583, 6,097, 4,716, 4,063, 2,327, 1,269, 1,077
-and 969 markers at iterations 0 to 13 (r32: 1,869 at iteration 9, 463 at
-iteration 13), iterations 9 to 13 taking 22 to 42 min each. Iteration 14
-was running when this record was written, so the revision's ECO passes,
-which now run with the guide inheritance above, have not started.
+969 and 878 markers at iterations 0 to 14 (r32: 1,869 at iteration 9,
+361 at the end), iterations 9 to 14 taking 22 to 42 min each; the stage
+ended at 03:49 (4 h 41 min at 7 threads, beside the base's runs). The
+flow's final report gave -1.392 ns (TNS -40.9 ns) at ss and hold -0.031
+ns (TNS -0.056 ns) at ff. The revision's first ECO pass, which now runs
+with the guide inheritance above, had begun with sign-off's extraction of
+its source when this record was written.
 
 CI
 ==
@@ -178,8 +181,8 @@ Not done in this run
 ====================
 
 Neither new layout has reached sign-off: the base's second and third
-passes, antenna rounds, views, sign-off and own checks, and all of the
-revision's ECO passes remain. The first clone's base passes without the
+passes, antenna rounds, views, sign-off and own checks, and the
+revision's three ECO passes remain. The first clone's base passes without the
 guards ran on for comparison and did not finish either. Left alone: why
 the revision's global route and detailed route came out so much worse
 than r32's on a netlist that differs only in the reset exits (the repair

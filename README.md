@@ -136,10 +136,10 @@ Not done yet, for both revisions:
   the net it was cut into. With both, the base's first pass left -0.218 ns
   at ss on one endpoint in sign-off's extraction (r41), and its second
   pass was running when these figures were committed. The revision's new
-  layout was in its last detailed-route iteration (969 markers at
-  iteration 13, against 463 in r32), after a global route with -1.144 ns
-  of setup at ss in the transform datapath, so its ECO passes have not
-  run.
+  layout ended detailed routing at 878 markers (r32: 361), after a global
+  route with -1.144 ns of setup at ss in the transform datapath, with
+  -1.392 ns at ss and -0.031 ns of hold at ff in the flow's final report,
+  and its first ECO pass had just begun.
 
 Not done yet, for the band-power revision:
 - One open net in r40's layout: its third ECO pass left net8069
