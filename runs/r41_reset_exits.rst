@@ -167,8 +167,12 @@ left -1.144 ns. Detailed routing from 23:08: 70,547, 55,672, 51,504,
 ended at 03:49 (4 h 41 min at 7 threads, beside the base's runs). The
 flow's final report gave -1.392 ns (TNS -40.9 ns) at ss and hold -0.031
 ns (TNS -0.056 ns) at ff. The revision's first ECO pass, which now runs
-with the guide inheritance above, had begun with sign-off's extraction of
-its source when this record was written.
+with the guide inheritance above, was routing when this record was
+written: sign-off's extraction of its source gave -1.697 ns (TNS -64.2 ns)
+at ss and hold +0.021 ns at ff, the detour report counted 31 detoured nets,
+21 nets of new buffers took their source net's guides (the code's first
+run in the revision), 118 cells changed and 214 nets were given back their
+guides.
 
 CI
 ==
