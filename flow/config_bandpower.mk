@@ -58,8 +58,7 @@ export FCF_EXTRA_BLOCKAGES = 850 5.44 1250 54
 # markers (run r41), 468 of them in the same channel east of the box, above
 # u_bank3 and below u_coef_ram1 (x 1,104 to 1,300 um, y 500 to 620 um). They
 # were met1 and met2 shorts among the cells of u_bank3's address map and the
-# transform, where the cells stood at 54% to 58% after global route, and
-# the revision's ECO passes took up to 14 minutes a router worker there. The
+# transform, where the cells stood at 54% to 58% after global route. The
 # channel's east part (x 1,110 to 1,584 um, y 452 to 627 um) gets a box of
 # its own at the same limit.
 export PRE_GLOBAL_PLACE_TCL  = $(FCF_FLOW)/fcf_gpl_density.tcl
