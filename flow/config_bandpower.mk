@@ -58,11 +58,11 @@ export FCF_EXTRA_BLOCKAGES = 850 5.44 1250 54
 # markers (run r41), 468 of them in the same channel east of the box, above
 # u_bank3 and below u_coef_ram1 (x 1,104 to 1,300 um, y 500 to 620 um). They
 # were met1 and met2 shorts among the cells of u_bank3's address map and the
-# transform, where the cells stood at 54% to 58% after global route. A box
-# of 85% over the channel's whole east part (x 1,110 to 1,584 um, y 452 to
-# 627 um) moved cells north into the corner between u_coef_ram1 and
-# u_out_ram0, and global routing ended with an overflow of 171, most of it
-# at x 1,500 to 1,700 um and y 900 to 1,100 um (run r42). The box therefore
+# transform, where the cells stood at 54% to 58% after global route. With a
+# box of 85% over the channel's whole east part (x 1,110 to 1,584 um, y 452
+# to 627 um), global routing ended with an overflow of 171 in 73 gcells, the
+# largest group of them in the corner between u_coef_ram1 and u_out_ram0
+# (x 1,500 to 1,700 um, y 900 to 1,100 um, run r42). The box therefore
 # covers only the markers' stretch of the channel (x 1,110 to 1,320 um).
 export PRE_GLOBAL_PLACE_TCL  = $(FCF_FLOW)/fcf_gpl_density.tcl
 export POST_GLOBAL_PLACE_TCL = $(FCF_FLOW)/fcf_gpl_density_post.tcl
