@@ -53,20 +53,9 @@ export FCF_EXTRA_BLOCKAGES = 850 5.44 1250 54
 # ended at 456 markers against r34's 571, 10 of them in that box against
 # 170 (run r35, trial p85). At 75% global routing no longer fitted (GRT-0232
 # after its repair, trial p75).
-#
-# On the RTL with the mended reset exits, detailed routing ended at 878
-# markers (run r41), 468 of them in the same channel east of the box, above
-# u_bank3 and below u_coef_ram1 (x 1,104 to 1,300 um, y 500 to 620 um). They
-# were met1 and met2 shorts among the cells of u_bank3's address map and the
-# transform, where the cells stood at 54% to 58% after global route. With a
-# box of 85% over the channel's whole east part (x 1,110 to 1,584 um, y 452
-# to 627 um), global routing ended with an overflow of 171 in 73 gcells, the
-# largest group of them in the corner between u_coef_ram1 and u_out_ram0
-# (x 1,500 to 1,700 um, y 900 to 1,100 um, run r42). The box therefore
-# covers only the markers' stretch of the channel (x 1,110 to 1,320 um).
 export PRE_GLOBAL_PLACE_TCL  = $(FCF_FLOW)/fcf_gpl_density.tcl
 export POST_GLOBAL_PLACE_TCL = $(FCF_FLOW)/fcf_gpl_density_post.tcl
-export FCF_GPL_DENSITY_BOXES = 540 452 1110 645 85 1110 452 1320 627 85
+export FCF_GPL_DENSITY_BOXES = 540 452 1110 645 85
 
 # ------------------------------------------------------------------------------
 # Repair margin of the global route stage
