@@ -35,7 +35,9 @@ OWN_TARGETS         = --utilization 44 46
 include flow/config_bandpower_backend.mk
 else ifeq ($(REVISION),base)
 FLOW_ECO_EXTRA     := $(CURDIR)/flow/config_eco.mk
+FLOW_ECO_C_EXTRA   := $(CURDIR)/flow/config_eco_c.mk
 include flow/config_eco.mk
+include flow/config_eco_c.mk
 else
 $(error REVISION is base or bandpower, not $(REVISION))
 endif
