@@ -147,9 +147,51 @@ flow's report, hold at ff (ns)      +0.058          +0.053          +0.053
 router markers at the end           218             218             277
 ==================================  ==============  ==============  ==============
 
-Its second pass (5 nets of new buffers given their source net's guides,
-20 cells changed, 771 nets routed again) was running when this record was
-written.
+The second pass (04:34 to 05:25 on 2026-12-28, 8 threads) gave 5 nets of
+new buffers their source net's guides, changed 20 cells and routed 771
+nets again. Router markers 5,867, 1,489, 1,420, 853, 600, 575, 504, 427,
+426, 273, 209, 209, 125, 77 and 76 at iterations 0 to 14, one worker of
+iteration 14 taking 18 minutes alone. The flow's report gave +0.251 ns at
+ss and hold +0.045 ns at ff, and sign-off's extraction of the result, as
+the third pass read it, +0.053 ns and +0.045 ns.
+
+The third pass (05:25 to 08:28) changed 823 cells, most of them the
+antenna repair ahead of its router, and routed 502 nets again; its router
+ended at 210 markers after iteration 14. Its six antenna rounds (07:15 to
+08:26) found 30, 7, 0, 1, 1 and 0 nets over the antenna ratio and 15, 21,
+10, 13, 8 and 5 nets over 94% of a slew, capacitance or fanout limit, and
+split 16, 21, 10, 13, 9 and 5 nets by a buffer. The router ended the last
+round with no marker. The flow's report: -0.072 ns (TNS -0.180 ns) at ss,
+hold +0.060 ns at ff.
+
+Sign-off of that layout (``make REVISION=base signoff-revision``, 8
+threads) failed. Its checks of slack, electrical and clocks failed, and
+the run was stopped during its DRC check when the fix below began, so the
+drc, record, levels, goals and faults checks and the own checks did not
+run. Every other check passed (lock, design, size, structure, equiv,
+antenna, grid, placement, crossings, parasitics, corners, bench,
+exceptions, constrained, sdc, macros, coverage, routing, power, ir,
+gatesim, rtl, mutants, lvs):
+
+::
+
+    fail setup/func/ss_100C_1v60: -0.46988 ns (at least 0), ... 6 of 10220 endpoints miss, by 1.513 ns in all
+    fail slew/func/ss_100C_1v60: 128 pins over; worst u_engine/u_transform/_41645_/A 2.477 ns (at most 1.5)
+    fail capacitance/func/ss_100C_1v60: 1 pins over; worst eco_split_72/X 473.2 fF (at most 353.4)
+    fail slew/func/tt_025C_1v80: 156.97 ps (at most 150), u_engine/g_bank[2].u_address_map/read_copy[4]$_DFF_PN0_/CLK; 14 of 4506 pins over
+
+The antenna rounds had split nets in chains. eco_split_net_44 (2.09 times
+its limit) was split by eco_split_52, whose net (2.57 times) was split by
+eco_split_63, whose net (1.24 times) was split by eco_split_72, each new
+buffer driving all the loads of the net before. The worst setup path runs
+through four split buffers in a row (eco_split_34, 37, 59 and 65, the last
+driving 397 fF). The base's passes now use the plain global reroute
+(commit ae9a637), which the antenna rounds use too, and unlike the
+revision the base's rounds did not check their guides
+(FCF_ECO_ANTENNA_GUIDES). Commit adb1c9c sets that for the base's third
+pass (flow/config_eco_c.mk, which only the third pass hashes), and the
+third pass was started again from the second pass's stamped result at
+09:05. Whether it mends the slew at the clock pins at tt was not checked.
 
 Without the guards, the first clone's second pass repaired the detoured
 path by resizing: the flow's report after it gave -0.101 ns at ss on one
@@ -172,7 +214,11 @@ written: sign-off's extraction of its source gave -1.697 ns (TNS -64.2 ns)
 at ss and hold +0.021 ns at ff, the detour report counted 31 detoured nets,
 21 nets of new buffers took their source net's guides (the code's first
 run in the revision), 118 cells changed and 214 nets were given back their
-guides.
+guides. That pass was stopped with every run at about 04:15. Run again
+from 04:34, its router stood at 15,690, 4,513, 3,592, 2,987,
+2,631 and 2,411 markers at iterations 0, 3, 5, 7, 8 and 9, iteration 9
+taking 26 minutes; it was stopped in iteration 10 at 06:50, since it could
+not end within the session (run r42 tried to mend the cause at placement).
 
 CI
 ==
@@ -184,10 +230,11 @@ the layouts: passed at commit b70a412 (17 min 4 s) and at 3afc02e (19 min
 Not done in this run
 ====================
 
-Neither new layout has reached sign-off: the base's second and third
-passes, antenna rounds, views, sign-off and own checks, and the
-revision's three ECO passes remain. The first clone's base passes without the
-guards ran on for comparison and did not finish either. Left alone: why
+Neither new layout has passed sign-off. The base's layout failed it on
+setup, slew, capacitance and clock slew at tt, and its third pass with the
+antenna rounds' guide check was running when this record was written. The
+revision's three ECO passes remain. The first clone's base passes without
+the guards ran on for comparison and did not finish either. Left alone: why
 the revision's global route and detailed route came out so much worse
 than r32's on a netlist that differs only in the reset exits (the repair
 at global route began at -2.614 ns in the transform, r32 +0.076 ns at the
