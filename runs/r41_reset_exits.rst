@@ -191,7 +191,7 @@ revision the base's rounds did not check their guides
 (FCF_ECO_ANTENNA_GUIDES). Commit adb1c9c sets that for the base's third
 pass (flow/config_eco_c.mk, which only the third pass hashes), and the
 third pass was started again from the second pass's stamped result at
-09:05. Whether it mends the slew at the clock pins at tt was not checked.
+08:44. Whether it mends the slew at the clock pins at tt was not checked.
 
 Without the guards, the first clone's second pass repaired the detoured
 path by resizing: the flow's report after it gave -0.101 ns at ss on one
@@ -217,8 +217,10 @@ run in the revision), 118 cells changed and 214 nets were given back their
 guides. That pass was stopped with every run at about 04:15. Run again
 from 04:34, its router stood at 15,690, 4,513, 3,592, 2,987,
 2,631 and 2,411 markers at iterations 0, 3, 5, 7, 8 and 9, iteration 9
-taking 26 minutes; it was stopped in iteration 10 at 06:50, since it could
-not end within the session (run r42 tried to mend the cause at placement).
+taking 26 minutes; it was stopped in iteration 10 at 06:43, since it could
+not end within the time left (run r42 tried to mend the cause at
+placement). Started once more at 07:37 on the same stamps, it was stopped
+at 08:13 in its first router iterations for the same reason.
 
 CI
 ==

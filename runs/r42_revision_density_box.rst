@@ -29,8 +29,8 @@ The box west of it (x 540 to 1,110 um) had held its own stretch to the
 same level in r35. The revision's first ECO pass on r41's layout took 4
 to 13 minutes for each of its router iterations 0 to 8 and 26 minutes for
 iteration 9, 14 of them while its progress stood at 50%, and it was
-stopped in iteration 10 at 2,230 markers (04:34 to 06:50), since it could
-not end within the session.
+stopped in iteration 10 at 2,230 markers (04:34 to 06:43), since it could
+not end within the time left.
 
 Tries
 =====
