@@ -226,8 +226,8 @@ CI
 ==
 
 ``.ci/run`` on a clean clone with an empty HOME and FLOW_CORES=4, beside
-the layouts: passed at commit b70a412 (17 min 4 s) and at 3afc02e (19 min
-33 s).
+the layouts: passed at commit b70a412 (17 min 4 s), at 3afc02e (19 min
+33 s) and at adb1c9c (19 min 29 s, beside the base's third pass).
 
 Not done in this run
 ====================
