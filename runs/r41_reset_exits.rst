@@ -191,7 +191,12 @@ revision the base's rounds did not check their guides
 (FCF_ECO_ANTENNA_GUIDES). Commit adb1c9c sets that for the base's third
 pass (flow/config_eco_c.mk, which only the third pass hashes), and the
 third pass was started again from the second pass's stamped result at
-08:44. Whether it mends the slew at the clock pins at tt was not checked.
+08:44. Up to its first antenna round it repeated the earlier run exactly
+(router 6,765, 1,349, 971 ... 210 markers). With the guide check, the
+first round gave 21 nets back their guides of before its global route,
+and its router stood at 132 markers after 10 iterations at 11:14; the
+later rounds, views and sign-off could not end before the work stopped.
+Whether the check mends the slew at the clock pins at tt was not checked.
 
 Without the guards, the first clone's second pass repaired the detoured
 path by resizing: the flow's report after it gave -0.101 ns at ss on one
