@@ -101,5 +101,12 @@ from the revision's logic (the band-power unit is 5,374 cells against an
 estimate of 3,000), or ECO passes that can stop and resume across several
 sessions on r41's layout.
 
+A third probe ran the router again, with nothing changed, on r41's
+routed database of the route stage (5_2_route.odb, 7 threads, 16:21), to
+see whether more iterations lower its 878 markers. It stopped in its
+first iteration after 3 min with ``[ERROR DRT-1231] Pin
+u_engine/g_bank\[0\].u_address_map/read_copy\[10\]$_DFF_PN0_/RESET_B
+does not have access point``; it was not run again.
+
 Nothing here was committed besides this record. r41's revision databases
 and stamps are unchanged in their clone.
