@@ -196,7 +196,8 @@ third pass was started again from the second pass's stamped result at
 first round gave 21 nets back their guides of before its global route,
 and its router stood at 132 markers after 10 iterations at 11:14; the
 later rounds, views and sign-off could not end before the work stopped.
-Whether the check mends the slew at the clock pins at tt was not checked.
+Whether the check mends the slew at the clock pins at tt was not checked. Run
+r44 ran that pass again to its end, with its views and sign-off.
 
 Without the guards, the first clone's second pass repaired the detoured
 path by resizing: the flow's report after it gave -0.101 ns at ss on one

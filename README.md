@@ -27,7 +27,7 @@ after rst_n until the committed set is taken, and an APB access while the
 register side is in reset ends with apb_pslverr. The bench, coverage and
 mutant figures below are those of the mended RTL (run r41). Every layout
 figure comes from layouts of the RTL before the mend, since no layout of
-the mended RTL has passed sign-off yet (runs r41 and r42).
+the mended RTL has passed sign-off yet (runs r41 to r44).
 
 Base layout figures come from run r34, the sign-off of a `make signoff` from a
 clean checkout of commit 586a39f (its layout equals r32's, and r37 and r39
@@ -60,7 +60,7 @@ rest on the typical view scaled to each corner and are estimates.
 | Outline aspect, pins by side | about 1.3:1; west, east, south | 1.30; 34, 36, 104, none north (r32) | the base's (sign-off's frozen check, r40) |
 | Static IR drop per rail | 3% | 0.057% (estimate, r34) | 0.057% (estimate, r40) |
 | Power at the workload | none | 142 mW (estimate, r34) | 144.1 mW (estimate, r40) |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: only the die area goal open (r34, RTL before the mend); the mended RTL's layout fails setup (-0.470 ns at ss), slew and capacitance at ss and clock-pin slew at tt (r41), open | SIGNOFF FAIL, 26 checks passed; failed routing, LVS and parasitics (all on net8069's open) and the record (no row yet) (r40); open |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: only the die area goal open (r34, RTL before the mend); the mended RTL's layout (r44) meets setup (+0.076 ns at ss) and hold (+0.069 ns at ff) but fails on one met1 short (routing, LVS), slew at ss (63 pins, up to 1.658 ns) and clock-pin slew at tt (156.88 ps), open | SIGNOFF FAIL, 26 checks passed; failed routing, LVS and parasitics (all on net8069's open) and the record (no row yet) (r40); open |
 
 Base sign-off by mode and corner (r34, printed by scripts/signoff_table.py
 from the sign-off report):
@@ -128,22 +128,26 @@ Open, each listed with its figure in signoff/pending:
 
 Not done yet, for both revisions:
 - A layout of the mended RTL that passes sign-off. The base's layout of
-  run r41, with the detour guards (commit ae9a637) and the guide
-  inheritance for a repair's new buffers (commit 5f09b20) in its ECO
-  passes, routed clean and passed LVS, antennas, routing, IR drop and the
-  function checks in sign-off, but failed setup at ss (-0.470 ns on 6
-  endpoints), slew (2.477 ns against 1.5 ns) and capacitance (473 fF
-  against 353 fF) at ss and clock-pin slew at tt (156.97 ps against 150
-  ps); its DRC deck run was stopped before it ended. Its third pass's
-  antenna rounds had split nets in chains and routed each new net far
-  from its loads. Since commit adb1c9c those rounds check their guides as
-  the revision's do, and the third pass was running again when these
-  figures were committed. The revision's layout of run r41
+  run r44 (third ECO pass with the antenna rounds' guide check of commit
+  adb1c9c, on run r41's first two passes) meets setup and hold at every
+  mode and corner and passes the DRC deck, antennas, IR drop and the
+  function checks in sign-off, but fails on one met1 short between two
+  transform nets at the corner of u_out_ram1 (routing and LVS), on 63
+  pins over the slew limit at ss (up to 1.658 ns against 1.5 ns) and on
+  the clock-pin slew at tt (156.88 ps against 150 ps on 14 pins of one
+  clock leaf). A fourth pass that routes the two nets again (a probe
+  cleared the short so), repairs those slews and mends that leaf is not
+  written yet. The revision's layout of run r41
   ended detailed routing at 878 markers (r32: 361), 468 of them in the
   channel above u_bank3, with -1.392 ns at ss in the flow's final report;
   its first ECO pass did not end within the time given to it, and two
   density limits over that channel tried in run r42 did not route
-  globally.
+  globally. Run r43 found that channel's met1 and met3 full where the
+  transform spills out of the full slot, and r41's placement overflows
+  global routing once 30% of met1 and 25% of met2 are kept back for pin
+  access (286); a placement density of 0.65 overflowed too (3,547). No
+  placement setting tried on the present floorplan gives the revision a
+  route that its ECO passes can finish within a session.
 
 Not done yet, for the band-power revision:
 - One open net in r40's layout: its third ECO pass left net8069
@@ -174,10 +178,11 @@ revision's ECO passes there left 400 to 550 router markers each. The
 release run of run r40 was not on this machine at the start of run r41.
 Run r41 laid both revisions out again from a clean clone of commit 0c9e53c
 in the cache folder, and its base ECO passes ran again in a second clone
-at commits 5f09b20 to 0f29a5c (runs/r41_reset_exits.rst); `make signoff`
+at commits 5f09b20 to 0f29a5c (runs/r41_reset_exits.rst), and its third pass
+again at 94c793e (runs/r44_base_guides_signoff.rst); `make signoff`
 resumes such a clone from its stage stamps, which rerun a stage whenever
 the content of its inputs changes. The figures in this README come from
-commits up to adb1c9c and the runs named in each cell.
+commits up to 94c793e and the runs named in each cell.
 
 ## Tools
 
