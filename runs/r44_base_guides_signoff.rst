@@ -81,6 +81,15 @@ Not done
 
 A fourth pass that routes the two nets again, repairs the 63 slew pins
 with sign-off's parasitics, and mends the tt clock-pin slew on
-clknet_2_3__leaf_clk_tap_12 (whose cause, with a clkbuf_16 driving 15
-sinks within 200 um, was not traced). The stages up to the third pass are
-stamped in the clone.
+clknet_2_3__leaf_clk_tap_12. The stages up to the third pass are stamped
+in the clone.
+
+A look at that leaf with sign-off's tt parasitics (OpenSTA in openroad on
+the pass's database, after the sign-off run): its clkbuf_16 drives 0.143
+pF, 0.102 pF of it wire, most of that to u_bank3's clk1 pin 290 um away
+at (1,555, 451) um, and its own input already has 208 ps of slew, since
+the tap's root buffer clkbuf_0_clk_tap_12 is a clkbuf_4 that drives the
+four clkbuf_16 leaves of clk_tap_12. Every flip-flop clock pin of the leaf
+then reads 156.3 to 156.9 ps. A larger root buffer, or u_bank3's clk1 on a
+leaf of its own, are the candidates; either moves the tap's latency, and
+the clk port skew stands at 0.493 ns against 0.5 ns at ss.
