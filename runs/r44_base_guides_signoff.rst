@@ -90,6 +90,10 @@ pF, 0.102 pF of it wire, most of that to u_bank3's clk1 pin 290 um away
 at (1,555, 451) um, and its own input already has 208 ps of slew, since
 the tap's root buffer clkbuf_0_clk_tap_12 is a clkbuf_4 that drives the
 four clkbuf_16 leaves of clk_tap_12. Every flip-flop clock pin of the leaf
-then reads 156.3 to 156.9 ps. A larger root buffer, or u_bank3's clk1 on a
-leaf of its own, are the candidates; either moves the tap's latency, and
-the clk port skew stands at 0.493 ns against 0.5 ns at ss.
+reads 156.3 to 156.9 ps, as does the leaf's output. In the same session a
+clkbuf_8 or clkbuf_16 put in place of that root (parasitics unchanged)
+left the leaf's flip-flop pins at 156.3 ps and moved their clock arrival
+at tt 91 and 131 ps earlier, so the root is not the cause: the leaf's load
+is. A buffer of its own for u_bank3's clk1 (insert_buffer -load_pins) is
+the candidate left; it moves that macro's latency, and the clk port skew
+stands at 0.493 ns against 0.5 ns at ss.
