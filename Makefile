@@ -14,6 +14,8 @@ FLOW_CORES ?= 8
 # configuration.
 REVISION        ?= base
 BANDPOWER_SRC   := build/bandpower/src
+BANDPOWER_LAYOUT_SRC := build/bandpower/layout
+BANDPOWER_MENDED_WORK := $(CURDIR)/build/flow_bandpower_mended
 BANDPOWER_CORES ?= 7
 OWN_OUT          = build/own
 # Utilization target of the own checks: the base about 43% and the revision
@@ -23,9 +25,11 @@ ifeq ($(REVISION),bandpower)
 CONFIG             := signoff/fcf_bandpower.toml
 FLOW_WORK          := $(CURDIR)/build/flow_bandpower
 FLOW_CONFIG        := $(CURDIR)/flow/config_bandpower.mk
-FLOW_RTL           := $(CURDIR)/$(BANDPOWER_SRC)/rtl
+FLOW_RTL           := $(CURDIR)/$(BANDPOWER_LAYOUT_SRC)/rtl
 FLOW_PLACE_EXTRA   := $(CURDIR)/flow/fcf_gpl_density.tcl $(CURDIR)/flow/fcf_gpl_density_post.tcl
-FLOW_ECO_EXTRA     := $(CURDIR)/flow/config_bandpower_eco.mk $(CURDIR)/flow/config_bandpower_backend.mk
+FLOW_ECO_EXTRA     := $(CURDIR)/flow/config_bandpower_eco.mk $(CURDIR)/flow/config_bandpower_backend.mk \
+                      $(FLOW_WORK)/stamps/eco_reset
+ECO_RESET          := 1
 FLOW_ECO_C_EXTRA   := $(CURDIR)/flow/config_bandpower_eco_c.mk
 ECO_PARASITICS_DIR := $(CURDIR)/build/signoff_bandpower
 VIEWS_DIR          := $(CURDIR)/build/views_bandpower
@@ -65,17 +69,23 @@ ECO_SIGNOFF_PARASITICS ?= 1
 include flow/flow.mk
 include flow/backend.mk
 include flow/eco_d.mk
+ifeq ($(ECO_RESET),1)
+include flow/eco_reset.mk
+endif
 include flow/views.mk
 
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 
-# The revision's synthesis reads the patched copy
+# The revision's layout is synthesized from its RTL before the reset-exit
+# mend, which a netlist ECO then puts into the routed database (eco_reset.mk).
+# Sign-off proves the result equal to a synthesis of the mended RTL.
 ifeq ($(REVISION),bandpower)
-synth: bandpower-src
+synth: bandpower-layout-src
+eco-a: bandpower-mended-synth
 endif
 
 .PHONY: test ci cases model-check xcheck bench function early floorplan-check macro-reset-check signoff own-checks \
-        layout signoff-revision bandpower-src bandpower-bench bandpower-full-scale bandpower-place bandpower-function
+        layout signoff-revision bandpower-src bandpower-layout-src bandpower-mended-synth bandpower-bench bandpower-full-scale bandpower-place bandpower-function
 
 # ------------------------------------------------------------------------------
 # Model and vectors
@@ -128,6 +138,19 @@ bandpower-src:
 	if [ -f eco/bandpower_tb.patch ]; then \
 		patch -d $(BANDPOWER_SRC) -p1 --no-backup-if-mismatch -i $(CURDIR)/eco/bandpower_tb.patch; \
 	fi
+
+# The layout's RTL: the revision's before the reset-exit mend
+bandpower-layout-src: bandpower-src
+	rm -rf $(BANDPOWER_LAYOUT_SRC)
+	mkdir -p $(BANDPOWER_LAYOUT_SRC)
+	cp -a $(BANDPOWER_SRC)/rtl $(BANDPOWER_LAYOUT_SRC)/
+	patch -R -d $(BANDPOWER_LAYOUT_SRC) -p1 --no-backup-if-mismatch -i $(CURDIR)/eco/bandpower_reset_exits.patch
+
+# Synthesis of the mended RTL alone, which sign-off's equivalence check reads
+bandpower-mended-synth: bandpower-src
+	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_WORK=$(BANDPOWER_MENDED_WORK) \
+		FLOW_CONFIG=$(CURDIR)/flow/config_bandpower.mk FLOW_RTL=$(CURDIR)/$(BANDPOWER_SRC)/rtl \
+		FLOW_CORES=$(FLOW_CORES) synth
 
 bandpower-bench: bandpower-src
 	$(SIGNOFF) run signoff/fcf_bandpower.toml --only lock,design,bench --out build/signoff/bandpower_bench

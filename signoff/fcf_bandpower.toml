@@ -7,13 +7,17 @@ include  = "signoff/fcf.limits.toml"
 design   = "eco/fcf_bandpower.json"
 patience = 4
 
+# The layout is built from the RTL before the reset-exit mend, which a
+# netlist ECO adds, so the equivalence check reads a synthesis of the
+# mended RTL
 [vars]
 base    = "build/flow_bandpower/results/sky130hd/fcf/base"
+mended  = "build/flow_bandpower_mended/results/sky130hd/fcf/base"
 results = "build/flow_bandpower/results/sky130hd/fcf/eco_c"
 final   = "6_final"
 
 [files]
-synth = "$base/1_2_yosys.v"
+synth = "$mended/1_2_yosys.v"
 odb   = "$results/$final.odb"
 gds   = "$results/$final.gds"
 
