@@ -712,21 +712,17 @@ base's final layout and holds the same targets.
 The revision's layout is synthesized from its RTL before the reset-exit mend
 (fcf interface, sections 6.1 to 6.3), and a netlist ECO puts the mend into
 the final stage's routed database ahead of the three ECO passes
-(flow/eco_reset.mk, flow/fcf_eco_reset_exits.tcl). The mend is a second
-patch in eco/, which make reverses on a copy of the revision's RTL for the
-layout. The ECO removes u_coef_store's started register and the two gates of
-its next state, replaces the take's o21bai (blk_start or need_set and not
-started) by a nand2b (blk_start or need_set), moves the rst_mem_n input of
-the nand2 before s_axis_tready to clk_ready, and replaces u_registers'
-pslverr scan flip-flop by its twin with set. The register after started in
-its scan chain takes started's scan input. Only the nets of these cells are
-routed again, and sign-off proves the result equal to a synthesis of the
-mended RTL. The two netlists differ by five cells, but global placement of
-the mended one put more of the transform into the channel between u_bank3
-and u_coef_ram1 (run r43). Its detailed route ended at 878 markers after
-4 h 41 min at 7 threads, and its first ECO pass had not ended after 22 router
-iterations and more than 5 h (runs r41 and r46). The RTL before the mend
-routed to 456 markers at 7 threads in every run from r36 to r40. It is built in the base's
+(flow/eco_reset.mk, flow/fcf_eco_reset_exits.tcl), because the layout of the
+mended RTL itself did not finish routing (runs r41 and r46). The mend is a
+second patch in eco/, which make reverses on a copy of the revision's RTL for
+the layout. The ECO removes u_coef_store's started register and the two
+gates of its next state, replaces the take's o21bai (blk_start or need_set
+and not started) by a nand2b (blk_start or need_set), moves the rst_mem_n
+input of the nand2 before s_axis_tready to clk_ready, and replaces
+u_registers' pslverr scan flip-flop by its twin with set. The register after
+started in its scan chain takes started's scan input. Only the nets of these
+cells are routed again, and sign-off proves the result equal to a synthesis
+of the mended RTL (make bandpower-mended-synth). The revision is built in the base's
 core of 2,131 x 1,637 um, where it comes to about 30.3% utilization, and would
 come to about 49.6% in the freeze outline (section 8.1, both estimates from
 synthesis). The utilization target of 46% therefore stays open, as for the

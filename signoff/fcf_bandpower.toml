@@ -15,6 +15,7 @@ base    = "build/flow_bandpower/results/sky130hd/fcf/base"
 mended  = "build/flow_bandpower_mended/results/sky130hd/fcf/base"
 results = "build/flow_bandpower/results/sky130hd/fcf/eco_c"
 final   = "6_final"
+frozen  = "build/flow/results/sky130hd/fcf/eco_e/6_final.odb"
 
 [files]
 synth = "$mended/1_2_yosys.v"
@@ -159,5 +160,5 @@ reason = "interval results and compare bits are held from the interval end for a
 # The revision keeps the base's outline, pin placement and pin order, while
 # macros and cells may move
 [frozen]
-start = "build/flow/results/sky130hd/fcf/eco_e/6_final.odb"
+start = "$frozen"
 keep  = ["pins", "pin_order", "outline"]
