@@ -10,7 +10,7 @@ It comes in two revisions with the same outline and pins: the base, and the
 band-power revision, which adds per-channel band power with a threshold
 interrupt.
 
-| Base, final layout of the mended RTL (run r45, flow files of commit 529c4ca; SIGNOFF OPEN, only the die area goal open) | Band-power revision, rehearsal layout of the RTL before the reset-exit mend (run r40, commits 377c8ee and 62bd773; fails sign-off on one open net) |
+| Base, final layout of the mended RTL (run r45, RTL of commit 0c9e53c, flow files of 529c4ca; SIGNOFF OPEN, only the die area goal open) | Band-power revision, last finished layout: the RTL before the reset-exit mend (run r40, commit 6de29d1; not signed off) |
 |---|---|
 | ![Base layout](runs/r45_base_layout.png) | ![Band-power revision layout](runs/r40_bandpower_layout.png) |
 
@@ -21,27 +21,19 @@ lists them).
 
 ## Targets and results
 
-Commit 0c9e53c mends two defects at the exits from reset in both
-revisions (fcf interface, sections 6.1 to 6.4): s_axis_tready now stays low
+The RTL of both revisions contains the mend of two defects at the exits
+from reset (fcf interface, sections 6.1 to 6.4): s_axis_tready stays low
 after rst_n until the committed set is taken, and an APB access while the
-register side is in reset ends with apb_pslverr. The bench, coverage and
-mutant figures below are those of the mended RTL (run r41). The base's
-layout figures are those of the mended RTL (run r45); the band-power
-revision's come from its layout of the RTL before the mend, since no
-layout of the mended revision has passed its detailed route yet (runs r41
-to r43).
+register side is in reset ends with apb_pslverr. Bench, coverage and mutant
+figures are sign-off's, on that RTL (run r41).
 
-Base layout figures come from run r45: the base's layout of the mended RTL
-from run r41 (stages to the second ECO pass at commits 5f09b20 to 0f29a5c),
-its third pass at 94c793e (run r44), and the fourth and fifth passes, views,
-a whole sign-off run, the own checks and a sign-off run with --record, with
-the flow files of commit 529c4ca. Band-power figures
-come from run r40 unless a cell names another run: a rehearsal of the
-revision's layout in a clean clone at 7 threads (the stages to the final
-report as in r36 to r39, the first ECO pass from r38 with the settings of
-commit 8fa89b9, the second pass at commit 377c8ee, the third pass and its
-antenna rounds at 62bd773), its views, and a whole sign-off run on it.
-Bench, coverage and mutant figures are sign-off's. Paths through the SRAMs
+The base's layout figures come from run r45: the base's layout of the
+mended RTL with its five ECO passes, views, a whole sign-off run, the own
+checks and a sign-off run with --record. The band-power revision's layout
+figures come from run r40, the last finished layout of the revision. It is
+built from the revision's RTL before the mend (RTL and settings of commit
+6de29d1, second and third ECO passes at 377c8ee and 62bd773), so it does
+not contain the mend and still has both defects. Paths through the SRAMs
 rest on the typical view scaled to each corner and are estimates.
 
 | Target | Limit | Base | Band-power revision |
@@ -93,42 +85,37 @@ report):
 The base's layout took 1 h 37 min at 8 threads in r34 (views included) and
 its sign-off 11 min at 8 threads; for the mended RTL its third ECO pass
 with the antenna rounds took 4 h 18 min (r44), the fourth and fifth passes
-17 min each and a whole sign-off run 15 min, at 8 threads (r45). The revision's stages to the final report
-took 3 h 13 min at 7 threads in the release run's clone (beside two other
-runs; detailed routing 2 h 58 min), its second ECO pass 35 min of routing,
-and its third pass with the antenna rounds, views, sign-off and own checks
-2 h 13 min (r40). The run records give every stage.
+17 min each and a whole sign-off run 15 min, at 8 threads (r45). The
+revision's stages to the final report took 2 h 4 min at 14 threads and its
+netlist ECO 59 min (r47), its second ECO pass 35 min of routing, and its
+third pass with the antenna rounds, views, sign-off and own checks 2 h 13
+min at 7 threads (r40). The run records give every stage.
 
 ## Status
 
-The base's layout of the mended RTL (r45) passes every sign-off check, with
+The base's layout of the mended RTL (r45) passes every sign-off check with
 only the die area goal open (SIGNOFF OPEN). The band-power revision is not
-signed off, and release 1.0 is not made.
+signed off. Its last finished layout is r40, of the RTL of commit 6de29d1,
+which does not contain the reset-exit mend, and release 1.0 is not made.
 
 Closed: specification and interface of both revisions, the design reviews,
-the bit-exact reference model and vectors, the base RTL with the mended
-reset exits, the self-checking testbench (12 runs, two of them with the
-reset-exit tests, pass on the RTL and in gate-level simulation on both
-netlists, the five surviving mutants proved equivalent in the specification,
-section 11, where the band-power revision's four are shown to be the same
-changes), constraints by mode, the flow from synthesis to GDS with its
-three ECO passes and antenna rounds, built from an empty folder in one
-`make signoff` (r32, and again exactly in r34, on the RTL before the
-mend), the scan chains (shift simulation passes), the clock
-tree within the insertion cap at every corner and within the clock-pin slew
-limit, setup and hold at every mode and corner, and on the r32 and r34 layout a clean
-detailed route, LVS and DRC deck, no antenna net and no pin over a slew, load
-or fanout limit. The base's layout of the mended RTL (r45, with the fourth
-and fifth ECO passes of flow/eco_d.mk) passes all of these in sign-off as
-well, and its own checks pass except the utilization target (open below). The band-power revision's RTL and bench pass the bench,
-coverage and mutant checks on their own configuration; its layout (r40)
-meets setup and hold at every mode and corner, the clk port-register skew,
-the clock-pin slew, and every slew, load and fanout limit, with a DRC deck
-clean, no antenna net and its outline and pins frozen to the base's. The unit's sum bits 30 to 35, HIGH words and
-compare above 2^32, which no input at the ports reaches, are tested by a
-white-box run with a forced tap (`make bandpower-full-scale`, specification,
-section 10.8), outside sign-off's bench and mutant checks; six faults put
-into copies of the RTL each failed it.
+the bit-exact reference model and vectors, the RTL of both revisions with
+the mended reset exits, the self-checking testbench (12 runs, two of them
+with the reset-exit tests, pass on the RTL and in gate-level simulation on
+both netlists, the five surviving mutants proved equivalent in the
+specification, section 11, where the band-power revision's four are shown
+to be the same changes), constraints by mode, the flow from synthesis to
+GDS with its ECO passes and antenna rounds, the scan chains (shift
+simulation passes), and for the base the clock tree within the insertion
+cap at every corner and within the clock-pin slew limit, setup and hold at
+every mode and corner, a clean detailed route, LVS and DRC deck, no antenna
+net and no pin over a slew, load or fanout limit (r45). The band-power
+revision's RTL and bench pass the bench, coverage and mutant checks on their
+own configuration. The unit's sum bits 30 to 35, HIGH words and compare
+above 2^32, which no input at the ports reaches, are tested by a white-box
+run with a forced tap (`make bandpower-full-scale`, specification, section
+10.8), outside sign-off's bench and mutant checks; six faults put into
+copies of the RTL each failed it.
 
 Open, each listed with its figure in signoff/pending:
 - The die area goal and utilization, since the freeze outline did not fit the
@@ -136,58 +123,32 @@ Open, each listed with its figure in signoff/pending:
   overflow of 36,677; the band-power netlist 49,664 there).
 - POINTS_PER_CYCLE values 2 and 3 (not built).
 
-Not done yet, for the band-power revision:
-- A layout of the mended RTL that passes sign-off. The revision's layout of run r41
-  ended detailed routing at 878 markers (r32: 361), 468 of them in the
-  channel above u_bank3, with -1.392 ns at ss in the flow's final report;
-  its first ECO pass did not end within the time given to it, and two
-  density limits over that channel tried in run r42 did not route
-  globally. Run r43 found that channel's met1 and met3 full where the
-  transform spills out of the full slot, and r41's placement overflows
-  global routing once 30% of met1 and 25% of met2 are kept back for pin
-  access (286); a placement density of 0.65 overflowed too (3,547). No
-  placement setting tried on the present floorplan gives the revision a
-  route that its ECO passes can finish within a session. Run r46 ran the
-  first pass again on r41's layout: its router went from 14,187 markers
-  to 436 after 22 iterations (8 to 29 minutes each from the thirteenth)
-  and was stopped before the pass ended.
-- One open net in r40's layout: its third ECO pass left net8069
-  (u_registers' scan enable) without wire to one load, which fails
-  sign-off's routing, LVS and parasitics checks. Since commit 8966fed the
-  third pass's antenna rounds route again any net whose wire misses a
-  load; not yet run through a whole pass. Why the router left the pin
-  was not found.
-- clk insertion delay at ss: 3.533 ns against 3.5 ns (own check) behind
-  clk_feed_7, which runs 1,943 um mostly on met1 and met2. Since commit
-  ed6c1a2 the second and third passes route it along a path on met3 and
-  met4; not yet run through.
-- Its row in runs/signoff.csv, a layout that passes sign-off, and the
-  release run.
-
-The r34 and r40 layouts are built by the RTL and settings of commits
-586a39f and 6de29d1, and r45's by the RTL of 0c9e53c with the flow files of
-529c4ca. Since r40 the revision's third pass no longer
-routes net9316 along a path (that name belongs to r40's netlist), and the
-base's ECO passes use the revision's guards against detours
-(flow/config_eco.mk).
+Open for the band-power revision:
+- A layout that contains the reset-exit mend and passes sign-off. Until one
+  does, both defects stay in every layout of the revision. The flow builds
+  the revision's layout from its RTL before the mend and puts the mend in
+  as a netlist ECO ahead of the three ECO passes (specification, section
+  10.1). Run r47 built it from an empty folder through the netlist ECO,
+  which made every edit of the mend; its first ECO pass had not ended when
+  the run was stopped, and no layout of it has passed the ECO passes or
+  sign-off.
+- In r40's layout, one open net (net8069, u_registers' scan enable) fails
+  sign-off's routing, LVS and parasitics checks, and the clk insertion
+  delay at ss is 3.533 ns against 3.5 ns (own check), behind clk_feed_7.
+  The flow's antenna rounds now route again a net whose wire misses a load
+  (commit 8966fed), and the second and third passes route clk_feed_7 along
+  a path on met3 and met4 (commit ed6c1a2).
+- Its row in runs/signoff.csv and the release run.
 
 ## Release
 
 Release 1.0 is not made. The last whole release run is r34
-(runs/r34_release_run.rst): a `make signoff` of both revisions from a
-clean checkout of commit 586a39f, which rebuilt the base exactly; the
-revision's ECO passes there left 400 to 550 router markers each. The
-release run of run r40 was not on this machine at the start of run r41.
-Run r41 laid both revisions out again from a clean clone of commit 0c9e53c
-in the cache folder, and its base ECO passes ran again in a second clone
-at commits 5f09b20 to 0f29a5c (runs/r41_reset_exits.rst), its third pass
-again at 94c793e (runs/r44_base_guides_signoff.rst), and its fourth and
-fifth passes with the flow files of 529c4ca (runs/r45_base_late_passes.rst);
-no release run has built the base's late passes from an empty folder yet.
-`make signoff`
-resumes such a clone from its stage stamps, which rerun a stage whenever
-the content of its inputs changes. The figures in this README come from
-commits up to 529c4ca and the runs named in each cell.
+(runs/r34_release_run.rst), a `make signoff` of both revisions from a clean
+checkout of commit 586a39f, on the RTL before the reset-exit mend. `make
+signoff` resumes a clone from its stage stamps, which rerun a stage
+whenever the content of its inputs changes. The figures in this README come
+from the commits and runs named in each cell, and the README from commit
+ded4d52.
 
 ## Tools
 
