@@ -102,7 +102,7 @@ The markers of the netlist ECO's result
 =======================================
 
 Of the 347 markers that the netlist ECO's router left (151 shorts, 130
-metal spacing, 65 minimum area, 1 cut spacing), 182 lie in one patch of
+metal spacing, 65 non-sufficient metal, 1 cut spacing), 182 lie in one patch of
 u_transform's cells of about 150 x 90 um (x 1,047 to 1,194 um, y 1,074 to
 1,166 um), 157 of them on met1, among 94 nets, clk_feed_2 one of them with
 17. The rest lie along the output macros' edges (x 1,600 to 2,200 um).
