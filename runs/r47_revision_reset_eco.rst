@@ -10,7 +10,8 @@ no database of r40 was kept. This run built the revision from an empty
 work folder in a clean clone of commit 4f7015e in the cache folder:
 ``make REVISION=bandpower FLOW_CORES=14 SIGNOFF_CORES=14 layout`` from
 06:27 UTC on 2027-01-01, alone on the machine apart from a CI run on one
-core until 10:40 (below for what ran beside it then).
+core (06:35 to 07:01) and, from 10:21, the base's stages at a lower
+priority (below).
 
 Stages to the final report
 ==========================
@@ -89,14 +90,17 @@ Iterations  Markers
 ==========  ==============================================================
 0 to 4      9,547; 3,711; 3,151; 2,243; 1,854
 5 to 9      1,683; 1,565; 1,413; 1,231; 1,186
-10          753
+10 to 14    753; 470; 431; 310; 276
+15 to 19    238; 225; 249; 201; 196
+20 to 24    192; 192; 191; 191; 185
 ==========  ==============================================================
 
 This follows the first pass of r38 (trial t2, on the same final stage
 without the ECO: 8,804; 3,704; 3,036; 2,336; 2,091; 1,912; 1,823; 1,751;
 1,569; 1,330; 883 and 162 at its end). Iterations 0 to 6 took 20 min in
-all, and each from the seventh 10 to 20 min, most of it on one worker
-with the other threads idle.
+all, iterations 7 to 10 about 12 min each and iterations 11 to 22 (ended
+10:43 to 11:45) 2 to 7 min each, most of it on one worker with the other
+threads idle.
 
 The markers of the netlist ECO's result
 =======================================
@@ -105,7 +109,7 @@ Of the 347 markers that the netlist ECO's router left (151 shorts, 130
 metal spacing, 65 non-sufficient metal, 1 cut spacing), 182 lie in one patch of
 u_transform's cells of about 150 x 90 um (x 1,047 to 1,194 um, y 1,074 to
 1,166 um), 157 of them on met1, among 94 nets, clk_feed_2 one of them with
-17. The rest lie along the output macros' edges (x 1,600 to 2,200 um).
+17. The rest lie along the output macros' edges (x 1,400 to 2,200 um).
 The long single-worker iterations of the first pass are most likely
 spent on that patch; this was not traced in the router's worker logs.
 
@@ -115,13 +119,34 @@ The frozen reference
 Sign-off's frozen check of the revision compares its outline, pins and
 pin order with the base's final database (variable frozen in the
 revision's sign-off configuration since commit ded4d52). The cache folder
-no longer held that database, so from 10:40 the base's stages ran in a
+no longer held that database, so from 10:21 the base's stages ran in a
 second clone of ded4d52 at 8 threads, at nice 10, on the cores that the
-revision's router left idle. Its router's first iterations equal r41's
-(49,502; 35,370; 32,656).
+revision's router left idle. Its detailed route equals r41's marker for
+marker (49,502 at iteration 0, 253 at iteration 14), and its final stage
+was stamped at 11:48; its first ECO pass was running when the session's
+runs were stopped, so the base's final database, which the frozen check
+reads, was not rebuilt.
 
 The pins are placed in the floorplan stage (flow/fcf_pins.tcl) and the
 later pin placement step finds no pin to place (PPL-0002, 0 I/O). A probe
 that lists every pin box and the die area (not committed) found them equal
 in the base's floorplan database, the revision's floorplan database and
 the revision's placed database.
+
+What was not done
+=================
+
+The first pass ended at 12:12 with 185 router markers, 3 of them at the
+turned macros' edges after the pin access rewrite, and the flow's report
+of its result gave setup +0.134 ns at ss and hold -0.026 ns at ff (clk
+latency at ss up to 3.409 ns). The second pass had started (sign-off's
+extraction of the first pass's result: -0.109 ns at ss before repair; 141
+cells changed, 323 nets to route again, clk_feed_7 along its path) when
+the runs were stopped at 12:18 to land, so nothing of it is stamped. The
+second and third ECO passes, the antenna rounds, the
+views, a whole sign-off run and the own checks did not run on this layout,
+so it is not signed off and r40 (commit 6de29d1, without the mend) stays
+the revision's last finished layout. The whole chain from an empty folder
+to the first pass's end took about six hours at 14 threads here, longer
+than a session leaves for the passes that follow, so the layout can only
+finish across sessions from the stage stamps in the cache folder.

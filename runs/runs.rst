@@ -57,7 +57,7 @@ r43  band-power reserve      -         -         -       286       -       -    
 r44  base sign-off, guides   +0.076    0         +0.069  -         1       43,847  0.396
 r45  base fourth, fifth ECO  +0.104    0         +0.036  -         0       43,847  0.396
 r46  band-power first pass   -         -         -       -         436     -       -
-r47  band-power reset ECO    -0.148    -2.438    -0.052  -         347     50,529  -
+r47  band-power reset ECO    +0.134    0         -0.026  -         185     50,529  -
 ===  ======================  ========  ========  ======  ========  ======  ======  ==========
 
 Cells are synthesized standard cells. Area is the synthesized cell area, for
@@ -68,5 +68,5 @@ at the end of the trial pass's first router run. r08's,
 r10's and r14's timing is after global route, because their detailed routes
 were stopped. r09, r24, r25 and r27 give the congestion estimate, not a global route,
 for r24 and r25 the best run of each, and r22 is timed after global route.
-r30's figures are those of its chosen trial h, timed after the clock tree, with the global route's overflow after layer assignment, and r31's those of its trial b after global route, r33's those of its trial c (density 0.58), timed after global route, with the router's markers after detailed route. r35's are those of its trial p85 (density limit of 85% in the south inner channel above u_bank2), timed after global route, with the router's markers after detailed route. r37's are those of the rehearsal's first ECO pass at commit 01c6ccc, from sign-off's slack check (a probe), with the router's markers at the pass's end. r38's are those of the rehearsal's second ECO pass (settings of commit 8fa89b9), from a whole sign-off run on it (a probe, not a layout to sign off), with the markers of sign-off's router check and sign-off's cell area. r39's are those of the rehearsal's third ECO pass and antenna rounds at commit 8b33852, from a whole sign-off run on it (SIGNOFF FAIL), with the markers of sign-off's router check and sign-off's cell area. r41's are those of the base's first ECO pass on the layout of the mended RTL with the detour guards and the guide inheritance (commit 5f09b20), from sign-off's extraction of its result as the second pass read it, with the markers of the pass's fresh check of the whole die. r44's are its sign-off's (SIGNOFF FAIL), with the markers of sign-off's router check, sign-off's synthesized cells and its cell area. r46's DRC is its router's markers after iteration 21, when it was stopped. r47's are the flow's report of its netlist ECO's result, with that stage's router markers; its first ECO pass was stopped before it ended. r45's are the sign-off's of its fifth ECO pass's result (SIGNOFF OPEN in the run with --record, only the die area goal open), with the markers of sign-off's router check, sign-off's synthesized cells and its cell area. r43's are those of its try b (r41's clock tree database routed globally with a reserve of 30% on met1 and 25% on met2), with the overflow of the stage's first global route after layer assignment. r42's are those of its second try (a second density box east of the first, to x 1,320 um), timed after the clock tree, with the overflow of the stage's first global route after layer assignment. r40's are those of the rehearsal's second ECO pass at commit 377c8ee and third pass at 62bd773, from a whole sign-off run on it (SIGNOFF FAIL on one open net), with the markers of sign-off's router check and sign-off's cell area. r36's are those of its trial c3 (a third ECO pass and one antenna round on p85's second pass), from sign-off, with the markers of sign-off's router check and sign-off's cell area; it is not a layout to sign off. r34's row is its base, from sign-off (the band-power revision was in its second ECO pass when the record was written: sign-off's extraction of the first pass's result gave -0.081 ns, -0.529 ns and hold -0.029 ns, with 408 markers). r26's figures are those of its second trial's sign-off, r28's of its third. r07's
+r30's figures are those of its chosen trial h, timed after the clock tree, with the global route's overflow after layer assignment, and r31's those of its trial b after global route, r33's those of its trial c (density 0.58), timed after global route, with the router's markers after detailed route. r35's are those of its trial p85 (density limit of 85% in the south inner channel above u_bank2), timed after global route, with the router's markers after detailed route. r37's are those of the rehearsal's first ECO pass at commit 01c6ccc, from sign-off's slack check (a probe), with the router's markers at the pass's end. r38's are those of the rehearsal's second ECO pass (settings of commit 8fa89b9), from a whole sign-off run on it (a probe, not a layout to sign off), with the markers of sign-off's router check and sign-off's cell area. r39's are those of the rehearsal's third ECO pass and antenna rounds at commit 8b33852, from a whole sign-off run on it (SIGNOFF FAIL), with the markers of sign-off's router check and sign-off's cell area. r41's are those of the base's first ECO pass on the layout of the mended RTL with the detour guards and the guide inheritance (commit 5f09b20), from sign-off's extraction of its result as the second pass read it, with the markers of the pass's fresh check of the whole die. r44's are its sign-off's (SIGNOFF FAIL), with the markers of sign-off's router check, sign-off's synthesized cells and its cell area. r46's DRC is its router's markers after iteration 21, when it was stopped. r47's are the flow's report of its first ECO pass's result (after the netlist ECO), with that pass's router markers; its second pass was stopped before it ended. r45's are the sign-off's of its fifth ECO pass's result (SIGNOFF OPEN in the run with --record, only the die area goal open), with the markers of sign-off's router check, sign-off's synthesized cells and its cell area. r43's are those of its try b (r41's clock tree database routed globally with a reserve of 30% on met1 and 25% on met2), with the overflow of the stage's first global route after layer assignment. r42's are those of its second try (a second density box east of the first, to x 1,320 um), timed after the clock tree, with the overflow of the stage's first global route after layer assignment. r40's are those of the rehearsal's second ECO pass at commit 377c8ee and third pass at 62bd773, from a whole sign-off run on it (SIGNOFF FAIL on one open net), with the markers of sign-off's router check and sign-off's cell area. r36's are those of its trial c3 (a third ECO pass and one antenna round on p85's second pass), from sign-off, with the markers of sign-off's router check and sign-off's cell area; it is not a layout to sign off. r34's row is its base, from sign-off (the band-power revision was in its second ECO pass when the record was written: sign-off's extraction of the first pass's result gave -0.081 ns, -0.529 ns and hold -0.029 ns, with 408 markers). r26's figures are those of its second trial's sign-off, r28's of its third. r07's
 and r11 to r13's, r15 to r18's, r20's, r21's, r23's, r26's, r28's, r29's, r32's and r34's timing is the sign-off tool's; the others are the flow's.

@@ -129,9 +129,9 @@ Open for the band-power revision:
   the revision's layout from its RTL before the mend and puts the mend in
   as a netlist ECO ahead of the three ECO passes (specification, section
   10.1). Run r47 built it from an empty folder through the netlist ECO,
-  which made every edit of the mend; its first ECO pass had not ended when
-  the run was stopped, and no layout of it has passed the ECO passes or
-  sign-off.
+  which made every edit of the mend, and its first ECO pass (185 router
+  markers); the second and third passes, views and sign-off have not run
+  on it.
 - In r40's layout, one open net (net8069, u_registers' scan enable) fails
   sign-off's routing, LVS and parasitics checks, and the clk insertion
   delay at ss is 3.533 ns against 3.5 ns (own check), behind clk_feed_7.
@@ -147,8 +147,7 @@ Release 1.0 is not made. The last whole release run is r34
 checkout of commit 586a39f, on the RTL before the reset-exit mend. `make
 signoff` resumes a clone from its stage stamps, which rerun a stage
 whenever the content of its inputs changes. The figures in this README come
-from the commits and runs named in each cell, and the README from commit
-ded4d52.
+from the commits and runs named in each cell.
 
 ## Tools
 
